@@ -1,0 +1,169 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work by reviewers who had only the requirements and the
+plan. Every finding below held for the plan, the plan was corrected, and the table keeps the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1.1
+     - The stage table had seven registers from pin to pin, so a satellite sample on the pins in
+       cycle k reached the DAC in cycle k+7, against at most 6.
+     - serious
+     - Six registers. The satellite and every source are reduced in one carry-save stage with one
+       carry-propagate add, and latency is counted from input cycle to output cycle.
+     - The workload run, which checks a latency of 6 and reports it against the sign-off goal.
+   * - 1.2
+     - A stopped source's last sample stayed in the sum. The gain register kept its value (32766
+       at full gain) and the DAC saturated. A BIST start and a stopped noise unit did the same.
+     - serious
+     - A valid flag travels with the samples and the summer adds zero without it. The clock stays
+       on while the source drains, and a stopped noise unit gives zero.
+     - The stop runs. A source is stopped in mid-traffic and BIST started, and the output must
+       equal the model's satellite alone after the drain.
+   * - 1.3
+     - An armed source never saw the epoch, because its clock gate was enabled only while it ran
+       or had an access pending. It stayed armed or started one sample late.
+     - serious
+     - The gate is enabled while the unit is armed, running or draining, or has an access pending.
+     - The epoch runs, on the start cycle and on two equally configured sources.
+   * - 1.4
+     - A core reset during an APB read returned zero with OKAY. The acknowledge reached the APB
+       side one edge before the reset flag, and the reset had cleared the read data.
+     - serious
+     - Every transfer completes with PSLVERR and zero while the bridge sees the core reset. The
+       core's response registers have no reset, so a transfer acknowledged first keeps its data.
+       The view of the reset was made synchronous by 2.3.
+     - The reset runs, with a core reset in each cycle of a read and a write.
+   * - 1.5
+     - At five sources the code reader was too slow. An APB access took a source's slot, so a
+       source waited 2 x 5 + 2 = 12 cycles against an 11-cycle chip at 10.23 Mcps.
+     - serious
+     - Each source holds the word in use and the next, which gives 32 chips of slack. An APB access
+       pauses the rotation for one cycle and takes no slot.
+     - The access runs, with memory codes at the top chip rate on every source and back-to-back
+       code memory accesses.
+   * - 1.6
+     - The first code word was not loaded at the epoch, and the rotation's phase differed between
+       chips. With a start phase of 31 the word for chip 31 was never read.
+     - serious
+     - An armed source loads both words before the epoch and sets CODE_READY. Software arms at
+       least 64 cycles ahead.
+     - The epoch runs, with memory-code starts at chip phase 0 and 31.
+   * - 1.7
+     - Writes to a running source crossed the asynchronous bridge and landed in a different cycle
+       in each chip (3.06 degrees of phase for a 1 MHz step). Table accesses that postponed a step
+       did the same.
+     - serious
+     - Configuration writes to an armed or running unit are refused. Sine accesses are refused while
+       the source runs, and a waypoint read takes a free cycle or is refused after 16 cycles. A code
+       memory access pauses the reader for one cycle. Extended by 2.1.
+     - The access runs. Two runs that differ only in APB timing must give the same DAC stream.
+   * - 1.8
+     - The noise streams did not restart at the epoch, so each antenna element saw a different part
+       of the sequence.
+     - serious
+     - The noise unit is armed like a source, and the epoch reloads its seeds and clears its filters.
+     - The epoch runs, with two epochs on the same seeds.
+   * - 1.9
+     - BIST accessed the macros in the cycle before or after a ``*_BIST_EN`` change, which the
+       macros forbid. A table access during BIST was lost with OKAY or broke the March sequence.
+     - serious
+     - BIST starts only while no unit is armed or running. The collars hold ``*_MEN`` and
+       ``*_BIST_MEN`` low around each change, and table accesses during BIST are refused.
+     - The wrappers' assertions, the BIST run on the RTL and on the final netlist, and the access
+       runs.
+   * - 1.10
+     - The west column could not hold its logic. Its macros and halos leave about 400,000 um2, which
+       holds 212,000 um2 of cells at 53%, and its registers alone were 3,256 scan flip-flops or
+       207,000 um2.
+     - serious
+     - Regions are balanced from the first synthesis, each at 50 to 60%. The noise unit moved to the
+       south-east and the pulse gates to the middle column. The BIST collars carry two background
+       bits instead of data buses.
+     - The floorplan check in CI, on the placed design's utilization per region.
+   * - 1.11
+     - An outline sized from the synthesized area misses 53%. Scan adds 14.5 um2 a flip-flop (about
+       94,000 um2), and the tree and repair add 8 to 24%, giving 65 to 75% on the layout.
+     - serious
+     - The outline is recomputed at RTL freeze from the first routed design's cell area, and room
+       that the macro rows need beyond it becomes halo.
+     - The freeze record in runs/, and the utilization check on the final layout.
+   * - 1.12
+     - With the macros clocked 0.5 ns early, skew over all sinks reached 0.62 to 1.1 ns against
+       0.6 ns.
+     - moderate
+     - Macros are at most 0.25 ns early, skew and insertion are measured over every sink, and delay
+       cells close the rest of the input hold.
+     - The project's skew and insertion script on the routed design.
+   * - 1.13
+     - The guard after an APB reset read an acknowledge synchronizer that the same reset had
+       cleared. A code read of 13 cycles outlasted the 9.4-cycle reset, and the next transfer took
+       the stale acknowledge.
+     - moderate
+     - Core accesses end within 24 clk cycles, and ``apb_presetn`` lasts at least 16 apb_pclk
+       cycles, which covers the access and both synchronizers.
+     - The reset runs, with an APB reset at its minimum length in each cycle of the slowest access.
+   * - 1.14
+     - An APB reset just after a request cleared the held address and data while the core sampled
+       them.
+     - moderate
+     - The held address, write data, strobes and write flag have no reset.
+     - The reset runs, as for 1.13, checking the written table word.
+   * - 1.15
+     - The middle column (690 um) was narrower than a delay line and its halos (725.5 um), and a
+       smaller measured area would have shrunk the outline below what the macro rows need.
+     - moderate
+     - Region widths are derived from the macro widths, and extra room is halo.
+     - The floorplan check in CI, on halos and macro spacing.
+   * - 1.16
+     - The first satellite samples after a reset were dropped without a status bit, and the rise
+       of ``dac_tvalid`` was stated against the wrong edge.
+     - minor
+     - The specification gives the first accepted sample and the first valid output cycle. 2.2 moved
+       both by one cycle.
+     - The reset runs, on the first valid output cycle.
+   * - 1.17
+     - The plan claimed negative setup for every macro input, but the enables have 0.3 to 1.0 ns
+       of positive setup at the slow corner.
+     - minor
+     - Text corrected. Several nanoseconds of setup slack remain.
+     - None needed.
+   * - 2.1
+     - Table, scale and stop writes accepted during a run made the chips diverge. A dwell write
+       landed before a prefetch in one chip and after it in another, a code write met a word refill,
+       and a scale or stop write took effect in a different sample in each chip.
+     - serious
+     - From arming until the stop, writes to the source's sine and waypoint tables and to a memory
+       code in use are refused with PSLVERR. Scale and stop writes are held until the next epoch.
+     - The access runs.
+   * - 2.2
+     - Asynchronous assertion of the core reset could clear address, enable or clock-gate controls
+       inside the macros' setup and hold windows and corrupt table contents that must survive.
+     - serious
+     - Both edges of the core reset are synchronized to clk by three flip-flops, and the macro and
+       clock-gate enables drop one cycle before the registers clear. The first accepted satellite
+       sample moves from the third to the fourth edge at which ``rst_n`` is sampled high.
+     - The reset runs (tables intact after a core reset in mid-traffic), and static timing on the
+       reset's recovery and removal.
+   * - 2.3
+     - The core reset reached the APB logic unsynchronized at assertion, so ``apb_pready`` and
+       ``apb_pslverr`` could change inside their setup window.
+     - serious
+     - Both edges are synchronized into apb_pclk by two flip-flops before the bridge uses them. The
+       core-side response registers have no reset.
+     - The reset runs (a core reset in each cycle of a transfer), and the crossing check.
+   * - 2.4
+     - The chirp's stop test was undefined for signed frequencies and failed at the band edge.
+     - moderate
+     - Start, stop, rate and frequency are signed. The test is made in the direction of the rate's
+       sign on the exact sum, so a signed overflow of the 32-bit add counts as passing the stop.
+     - The chirp cases of the access runs, and the model's own checks.

@@ -1,0 +1,678 @@
+===================================
+Dazhou-JWG interface specification
+===================================
+
+The block takes the satellite composite as a 32-bit stream in the sample clock, adds the jammer
+sources and hands the sum to the DAC as a second stream. Software configures it over APB4 on its own
+clock, and an epoch pulse shared by every chip of the test system starts and stops the sources
+together.
+
+Cycle n is the interval after rising clk edge n. A value on a pin in cycle n is sampled at edge n+1.
+A transfer completes at the apb_pclk edge at which ``apb_psel``, ``apb_penable`` and ``apb_pready``
+are all sampled high.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 12 16 10 30
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget (func)
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - driven by ``sg13g2_buf_8``
+     - south
+     - sample clock, 117.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - south
+     - core reset, active low
+   * - ``sat_tvalid``
+     - in
+     - 1
+     - clk
+     - input 3.8 ns
+     - west
+     - satellite sample valid
+   * - ``sat_tdata``
+     - in
+     - 32
+     - clk
+     - input 3.8 ns
+     - west
+     - I in [15:0], Q in [31:16], signed
+   * - ``epoch``
+     - in
+     - 1
+     - clk
+     - input 3.4 ns
+     - west
+     - epoch pulse, one cycle high
+   * - ``dac_tvalid``
+     - out
+     - 1
+     - clk
+     - output 4.3 ns, 20 fF
+     - east
+     - output sample valid
+   * - ``dac_tdata``
+     - out
+     - 32
+     - clk
+     - output 4.3 ns, 20 fF
+     - east
+     - I in [15:0], Q in [31:16], signed
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - driven by ``sg13g2_buf_8``
+     - south
+     - APB clock, 50 MHz, asynchronous to clk
+   * - ``apb_presetn``
+     - in
+     - 1
+     - asynchronous
+     - input 8 ns
+     - south
+     - APB reset, active low
+   * - ``apb_paddr``
+     - in
+     - 16
+     - apb_pclk
+     - input 8 ns
+     - south
+     - byte address, bits [1:0] ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - apb_pclk
+     - input 8 ns
+     - south
+     - APB4 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb_pclk
+     - input 8 ns
+     - south
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - apb_pclk
+     - input 8 ns
+     - south
+     - byte strobes of a write
+   * - ``apb_pprot``
+     - in
+     - 3
+     - apb_pclk
+     - input 8 ns
+     - south
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb_pclk
+     - output 8 ns
+     - south
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - apb_pclk
+     - output 8 ns
+     - south
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - apb_pclk
+     - output 8 ns
+     - south
+     - transfer refused, valid with ``apb_pready``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     -
+     - south
+     - 0 in function
+   * - ``scan_en``
+     - in
+     - 1
+     - clk, apb_pclk
+     -
+     - south
+     - scan shift enable, 0 in function
+   * - ``scan_in``
+     - in
+     - 17
+     - clk, apb_pclk
+     -
+     - south
+     - chain inputs, 0 to 15 in clk, 16 in apb_pclk
+   * - ``scan_out``
+     - out
+     - 17
+     - clk, apb_pclk
+     -
+     - south
+     - chain outputs, tied low in the RTL
+
+Budgets count from the mean clock arrival at the block's registers, because the chip balances this
+block's clock tree against the satellite generator's. In shift mode every port has
+8 ns each way. Ports without a budget of their own in the table are held to the sign-off limits'
+default of 4.0 ns. Inputs other than the clocks are driven by ``sg13g2_buf_4``, and outputs other
+than the DAC stream load 10 fF. The DAC pins leave the east edge between y = 100 and 800 um.
+
+Streams
+=======
+
+Satellite in and DAC out
+------------------------
+
+Both streams are AXI4-Stream without ready. The satellite sample on the pins in cycle m is accepted
+when ``rst_n`` was high in cycle m−3, whether ``sat_tvalid`` is high or not. An accepted cycle with
+``sat_tvalid`` low counts as zero and sets STATUS.SAT_GAP.
+
+A sample accepted in pin cycle k leaves on ``dac_tdata`` in cycle k+6 with ``dac_tvalid`` high,
+unless ``rst_n`` was low in any of cycles k−2 to k+3, in which case a core reset has cleared it from
+the pipeline. ``dac_tdata`` is zero in every cycle in which ``dac_tvalid`` is low. Otherwise it
+carries the scaled and saturated sum of the satellite sample and the sources' samples that meet it,
+as given in the specification, section Number formats.
+
+Epoch and alignment
+-------------------
+
+Each cycle in which ``epoch`` is high is an epoch. For an epoch on the pin in cycle e:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event
+     - Cycle
+   * - ARMED units become RUNNING, held stops take effect
+     - edge e+3
+   * - source sample y(t) is added to the satellite sample of pin cycle
+     - e+t+14
+   * - y(0) appears on ``dac_tdata``
+     - e+20
+   * - the pending scale becomes active, from the satellite sample of pin cycle
+     - e+14
+   * - a source stopped by this epoch adds zero, from the satellite sample of pin cycle
+     - e+14
+
+A source started at e and stopped by the epoch at e2 therefore contributes y(t) for t < e2 − e. A
+source that selects noise uses, for its sample t, noise sample u = e + t − e_n of the noise unit
+started at pin cycle e_n. The satellite path and the sources thus line up in every chip that saw the
+same epoch.
+
+APB
+===
+
+The slave follows APB4 with wait states. ``apb_pready`` stays low until the core has answered, so a
+transfer takes a number of apb_pclk cycles that depends on the clock phases. Only the order and the
+outcome of transfers are specified, never their length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Response
+     - Meaning
+   * - OKAY
+     - ``apb_pslverr`` low. A write has taken effect, a read returns the addressed data.
+   * - PSLVERR
+     - ``apb_pslverr`` high. The transfer had no effect, and ``apb_prdata`` is zero.
+
+``apb_prdata`` is zero in every cycle except the completing cycle of a read with OKAY. Writes honour
+``apb_pstrb`` byte by byte in registers and in tables. Reads ignore it, and ``apb_pprot`` is ignored.
+A refusal applies to a write whatever its strobes. An address that no register or table occupies,
+and every address of a source k >= ``NUM_SOURCES``, completes with PSLVERR. A write to a read-only
+register completes with PSLVERR, and a read of a write-only register returns zero with OKAY. Unused
+bits of a register read as zero.
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Addresses
+     - Contents
+   * - 0x0000 to 0x002F
+     - global registers
+   * - 0x0800 to 0x0FFF
+     - code memory, word w at 0x0800 + 4w
+   * - 0x1000 * (k+1) + 0x000 to 0x03F
+     - registers of source k
+   * - 0x1000 * (k+1) + 0x400 to 0x7FF
+     - sine table of source k, word a at 0x400 + 4a
+   * - 0x1000 * (k+1) + 0x800 to 0xFFF
+     - waypoint table of source k, entry i at 0x800 + 8i (low word) and 0x804 + 8i (high word)
+
+Global registers
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 12 12 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4A57_0N01
+     - N = ``NUM_SOURCES`` in [11:8]
+   * - 0x004
+     - CTRL
+     - WO
+     - 0
+     - [0] BIST_START, write 1 to start
+   * - 0x008
+     - STATUS
+     - RO, [0] W1C
+     - 0
+     - see below
+   * - 0x00C
+     - BIST_FAIL
+     - RO
+     - 0
+     - bit i set when macro i failed. Sine table of source k is 3k, waypoint table 3k+1, delay line
+       3k+2, code memory 3 * ``NUM_SOURCES``
+   * - 0x010
+     - SCALE
+     - RW
+     - 0x100
+     - [11:0] pending scale, UQ4.8
+   * - 0x014
+     - NOISE_CTRL
+     - WO
+     - 0
+     - [0] arm, [1] stop
+   * - 0x018
+     - NOISE_SEED_A
+     - RW, cfg
+     - 0
+     - [31:0] seed of stream A
+   * - 0x01C
+     - NOISE_SEED_B
+     - RW, cfg
+     - 0
+     - [31:0] seed of stream B
+   * - 0x020
+     - NOISE_COEF_A01
+     - RW, cfg
+     - 0
+     - [11:0] h0, [27:16] h1 of stream A
+   * - 0x024
+     - NOISE_COEF_A23
+     - RW, cfg
+     - 0
+     - [11:0] h2, [27:16] h3 of stream A
+   * - 0x028
+     - NOISE_COEF_B01
+     - RW, cfg
+     - 0
+     - [11:0] h0, [27:16] h1 of stream B
+   * - 0x02C
+     - NOISE_COEF_B23
+     - RW, cfg
+     - 0
+     - [11:0] h2, [27:16] h3 of stream B
+
+A write to STATUS completes with OKAY. It clears SAT_GAP when bit 0 is written 1 under
+``apb_pstrb[0]`` and leaves every other bit alone. A CTRL write with bit 0 clear has no effect and
+completes with OKAY. SCALE reads return the pending value.
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bit
+     - Name
+     - Set while
+   * - 0
+     - SAT_GAP
+     - sticky, an accepted satellite cycle had ``sat_tvalid`` low
+   * - 1
+     - BIST_RUNNING
+     - BIST runs
+   * - 2
+     - BIST_DONE
+     - BIST has completed, cleared by the next start and by a core reset
+   * - 3
+     - BIST_FAIL
+     - any bit of BIST_FAIL is set
+   * - 4
+     - NOISE_ARMED
+     - the noise unit is armed
+   * - 5
+     - NOISE_RUNNING
+     - the noise unit runs
+   * - 8+k
+     - ARMED
+     - source k is armed
+   * - 16+k
+     - RUNNING
+     - source k runs
+
+Source registers
+----------------
+
+Source k sits at base 0x1000 * (k+1). Every register resets to 0, and cfg registers read back as
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 10 64
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - CTRL
+     - WO
+     - [0] arm, [1] stop
+   * - 0x004
+     - STATUS
+     - RO
+     - [0] ARMED, [1] RUNNING, [2] DRAINING, [3] CODE_READY
+   * - 0x008
+     - MODE
+     - cfg
+     - [1:0] chip source (0 none, 1 Gold, 2 memory code, 3 random), [2] noise select, [5:4] memory
+       code, [8] chirp enable
+   * - 0x00C
+     - FREQ_START
+     - cfg
+     - [31:0] start frequency, signed
+   * - 0x010
+     - PHASE_START
+     - cfg
+     - [31:0] start phase
+   * - 0x014
+     - CHIRP_RATE
+     - cfg
+     - [31:0] frequency step a sample, signed
+   * - 0x018
+     - FREQ_STOP
+     - cfg
+     - [31:0] chirp stop frequency, signed
+   * - 0x01C
+     - CHIP_RATE
+     - cfg
+     - [31:0] chip-rate word, limited to 0x1649D0AD in use
+   * - 0x020
+     - CHIP_PHASE
+     - cfg
+     - [31:0] start of the chip-rate accumulator
+   * - 0x024
+     - CODE_START
+     - cfg
+     - [11:0] start chip of the memory code
+   * - 0x028
+     - GOLD_INIT
+     - cfg
+     - [9:0] G1 start, [25:16] G2 start
+   * - 0x02C
+     - LFSR_SEED
+     - cfg
+     - [31:0] random chip seed
+   * - 0x030
+     - PULSE_PERIOD
+     - cfg
+     - [31:0] gate period in samples
+   * - 0x034
+     - PULSE_WIDTH
+     - cfg
+     - [31:0] gate width in samples
+   * - 0x038
+     - PULSE_START
+     - cfg
+     - [31:0] gate counter start
+   * - 0x03C
+     - WAYPOINT_START
+     - cfg
+     - [7:0] first waypoint entry
+
+DRAINING is set from a stop until the source's last valid sample has left the gain unit. CODE_READY
+is set in memory mode while an armed or running source holds both of its code words, and has no
+meaning in the other modes.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Table
+     - Word format
+   * - sine
+     - [15:0] cosine, [31:16] sine of 2π(a+0.5)/1024, signed, limited to ±32767
+   * - waypoint
+     - low word: [15:0] gain, [24:16] delay, [25] last, [26] loop, [31:27] reserved. High word:
+       [31:0] dwell
+   * - code memory
+     - code c in words 128c to 128c+127, chip j in bit j mod 32 of word 128c + j/32
+
+Units and the epoch
+===================
+
+Each source and the noise unit is IDLE, ARMED or RUNNING, and a stopped source drains in IDLE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Request
+     - IDLE
+     - ARMED
+     - RUNNING
+   * - arm
+     - to ARMED, OKAY
+     - PSLVERR
+     - PSLVERR
+   * - stop
+     - OKAY, no effect
+     - to IDLE at once, OKAY
+     - stop held until the next epoch, OKAY
+   * - arm and stop together
+     - as stop
+     - as stop
+     - as stop
+   * - epoch
+     - no effect
+     - to RUNNING, start values loaded
+     - to IDLE if a stop is held, else no effect
+   * - cfg register write
+     - OKAY
+     - PSLVERR
+     - PSLVERR
+
+Arm is also refused with PSLVERR while BIST runs. A CTRL write with neither bit set has no effect and
+completes with OKAY. A second stop while one is held changes nothing. BIST_START is accepted only
+while no source and no noise unit is ARMED or RUNNING and BIST is not running, and is otherwise
+refused with PSLVERR. Register reads are allowed in every state.
+
+Table access
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Table
+     - IDLE or ARMED
+     - RUNNING
+     - While BIST runs
+   * - sine of source k
+     - read OKAY, write OKAY in IDLE and PSLVERR in ARMED
+     - read and write PSLVERR
+     - PSLVERR
+   * - waypoint of source k
+     - read OKAY, write OKAY in IDLE and PSLVERR in ARMED
+     - write PSLVERR, read as below
+     - PSLVERR
+   * - code memory
+     - read OKAY, write PSLVERR to a code in use and OKAY otherwise
+     - read OKAY, write PSLVERR to a code in use and OKAY otherwise
+     - PSLVERR
+
+The state in the columns is that of the source that owns the table. The code memory belongs to no
+source, and a code is in use while a source in memory mode with that code (MODE[5:4]) is ARMED or
+RUNNING.
+
+A waypoint read while its source runs waits for a clk cycle in which the sequencer does not read the
+table. If there is none within 16 cycles it completes with PSLVERR. The sequencer reads the table
+once for each entry that comes into force. While every entry the source can reach has an effective
+dwell of 2 or more, or once an entry with last set is in force, a read completes with OKAY. While
+every entry it can reach has an effective dwell of 1 and none has last set, a read completes with
+PSLVERR. In between either outcome is allowed.
+
+Requests that meet
+==================
+
+The outcome of every request that can meet another on one address or resource is given here. Where
+a case says the order is free, the testbench must accept each of the outcomes listed and nothing
+else. In every case the DAC stream is unchanged by the timing of APB transfers.
+
+A transfer is before an epoch when it completes before the clk edge at which the epoch is sampled,
+and after it when its setup phase is sampled after that edge. A transfer that overlaps the edge may
+fall on either side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - APB and the sine table reader
+     - The reader runs only while the source is RUNNING, and every access then completes with
+       PSLVERR, so they never meet.
+   * - APB and the waypoint sequencer
+     - Writes are refused while ARMED or RUNNING. A read takes a cycle the sequencer leaves free,
+       never moving a sample, or completes with PSLVERR as above.
+   * - APB and the code memory reader
+     - An access pauses the round robin for one cycle and takes no source's slot. The chips are
+       unchanged. A write to a code in use is refused.
+   * - Delay line ports
+     - APB has no access. Port A writes and port B reads different words in every cycle, and BIST
+       takes the ports only while no source is ARMED or RUNNING.
+   * - A unit draining after a stop, and APB
+     - The unit is IDLE for every access rule, and no register write or table access changes a
+       drained sample.
+   * - cfg or table write and the epoch that stops the unit
+     - A write before the epoch is refused with PSLVERR. A write after it takes effect. Otherwise
+       the order is free. The same holds for a write to a memory code that the stopped source used.
+   * - Arm and an epoch
+     - An arm before the epoch starts the unit at it. An arm after the epoch leaves the unit ARMED
+       for the next one. Otherwise the order is free. In memory mode the chips are specified only
+       for a start with CODE_READY set, which the software sequence below ensures.
+   * - Stop and an epoch, source RUNNING
+     - A stop before the epoch is held and takes effect at it. A stop after it takes effect at the
+       following epoch. Otherwise the order is free.
+   * - Stop and an epoch, source ARMED
+     - A stop before the epoch returns the source to IDLE, and it does not start. A stop after it
+       is held and stops the source at the following epoch. Otherwise the order is free.
+   * - Epoch while RUNNING without a held stop
+     - Ignored. The samples continue unchanged.
+   * - SCALE write and an epoch
+     - The pending value is written at once and becomes active at the first epoch that follows the
+       write. For a write that overlaps the epoch that is this epoch or the next.
+   * - Two SCALE writes between epochs
+     - The later one is applied.
+   * - SAT_GAP clear and a new gap
+     - A gap in the same cycle as the clear leaves SAT_GAP set.
+   * - BIST_START and an arm
+     - The bridge passes one transfer at a time, so the earlier one is accepted and the later one
+       refused with PSLVERR.
+   * - BIST_START while a source drains
+     - Accepted. The drained samples still reach the output.
+   * - Epoch while BIST runs
+     - No unit starts. The pending scale becomes active. The output carries the satellite alone.
+
+Resets
+======
+
+The effects of the resets and their minimum lengths are derived in the specification, section
+Resets. At the ports they are as follows.
+
+Core reset
+----------
+
+Let ``rst_n`` be first sampled low at edge a. Every clk-domain register is cleared from cycle a+2,
+so ``dac_tvalid`` and ``dac_tdata`` are zero from cycle a+2 and the satellite samples of pin cycles
+a−4 onwards are lost. All configuration returns to its reset value, both scale registers to 0x100,
+the units to IDLE and BIST stops. Table contents are kept, including those being accessed at the
+time, except after a BIST that the reset interrupted. ``rst_n`` must stay low for at least 16 clk
+cycles.
+
+Let ``rst_n`` be first sampled high at edge r. The first accepted satellite sample is the one on the
+pins in cycle r+2, which is sampled at the fourth edge at which ``rst_n`` is high, and it leaves on
+``dac_tdata`` in cycle r+8. Epochs sampled before edge r+3 are ignored.
+
+While the bridge's view of the core reset is set, every APB transfer completes with PSLVERR and zero
+read data, including one in flight when the reset began. A transfer whose acknowledge arrived first
+completes with OKAY and its correct data. A read the core did not answer never completes with zero
+data and OKAY. A write that ends with PSLVERR because of a core reset has no effect on the registers,
+and its table word is either written in full or not at all. The view sets within three apb_pclk
+periods after ``rst_n`` falls and clears within three periods after it rises, and a transfer whose
+setup phase starts four or more periods after ``rst_n`` rises is served normally.
+
+APB reset
+---------
+
+``apb_presetn`` must stay low for at least 16 apb_pclk cycles. While the APB side is in reset,
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are zero. The core keeps running with its
+configuration, and the DAC stream is unchanged. A request that reached the core before the reset is
+carried out there in full and its response is dropped, and a transfer that had not reached it has
+no effect. After the release the first transfer, even one in the first cycle, completes with its own
+response.
+
+Both resets
+-----------
+
+The resets can be asserted together or in any order. The APB side shows its own reset while
+``apb_presetn`` is low, and otherwise answers as for a core reset. After both have ended the first
+transfer is served as after the later of the two.
+
+Software sequence
+=================
+
+Every chip of the test system is given the same writes, the same tables and the same epoch. A unit
+is started as follows:
+
+#. Write stop to its CTRL (NOISE_CTRL for the noise unit). A running unit stops at the next epoch.
+   Poll STATUS until the unit's ARMED and RUNNING bits, and a source's DRAINING bit, read 0.
+#. Write its cfg registers.
+#. Load its sine and waypoint tables, and load the memory code it uses while no other armed or
+   running source uses that code.
+#. Write arm so that the transfer completes at least 64 clk cycles before the edge at which the
+   epoch is sampled.
+#. In memory mode, read STATUS and check that CODE_READY is 1 before the epoch.
+
+SCALE is written before the epoch at which the new scale is to apply. A noise unit that feeds a
+source must be started by the same or an earlier epoch, or the source receives zero.

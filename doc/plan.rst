@@ -1,0 +1,664 @@
+=========================
+Dazhou-JWG specification
+=========================
+
+Dazhou-JWG is the interference waveform generator of the GNSS test-system ASIC. It generates several
+independent jammer sources, adds them to the satellite composite and delivers one complex sample per
+clock cycle to the DAC. Up to eight chips of the test system drive the elements of one antenna array.
+They receive the same configuration, the same seeds and the same epoch pulse, and their outputs must
+then be equal sample for sample, so no register write or table access may change when a running unit
+produces a sample.
+
+The block is one flat hardened macro, ``jwg``, in IHP SG13G2 with the kit's SRAM macros. It is signed
+off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also signed off at the fast corner.
+
+The number of sources is the top-level parameter ``NUM_SOURCES``, legal from 3 to 5 and set to 4. The
+value is set from the first synthesis, as the one whose cell count (without buffers and ties) is
+nearest 31,000. Each source has three macros of its own and the code memory is shared, so the block
+holds ``3 * NUM_SOURCES + 1`` SRAMs.
+
+Ports, registers, table windows and the rules for colliding requests are given in the interface
+specification.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``jwg``
+     - ``NUM_SOURCES`` source channels, the shared units, the pin-side registers
+   * - ``jwg_apb_bridge``
+     - APB4 slave in apb_pclk, four-phase request and acknowledge into clk
+   * - ``jwg_regbus``
+     - address decode in clk, a pipelined register bus to every unit, read data return
+   * - ``jwg_source``
+     - NCO, sine table, chip generator, pulse gate, modulator, waypoint sequencer, delay line, gain
+   * - ``jwg_noise``
+     - two noise generators and two 8-tap symmetric FIRs
+   * - ``jwg_code_mem``
+     - shared code memory and its round-robin reader
+   * - ``jwg_summer``
+     - satellite alignment, 24-bit sum, scale, saturation, DAC register
+   * - ``jwg_bist``
+     - March C- sequencer, with a collar (``jwg_bist_collar``) at each macro port
+   * - ``jwg_sram_*``, ``jwg_clock_gate``, ``jwg_sync``, ``jwg_reset_sync``
+     - wrappers, one for each macro type, for ``sg13g2_slgcp_1`` and for the synchronizers
+
+A source channel is built from ``jwg_nco``, ``jwg_sincos``, ``jwg_chip_gen``, ``jwg_pulse_gate``,
+``jwg_modulator``, ``jwg_waypoint``, ``jwg_delay_line`` and ``jwg_gain``, one module a file. The
+source instances are ``u_source_<k>``, and each holds ``u_sine_ram``, ``u_waypoint_ram`` and
+``u_delay_ram``. The code memory is ``u_code_mem/u_code_ram``. Inside every wrapper the kit macro is
+``u_macro``.
+
+Source channel
+--------------
+
+The NCO updates a 32-bit frequency accumulator and a 32-bit phase accumulator once a cycle, each with
+one 32-bit add. The top ten phase bits address the sine table and select the quadrant. The chip
+generator advances on the carry of a 32-bit chip-rate accumulator and takes its chips from the GPS C/A
+Gold pair, from a memory code or from a 32-bit LFSR. The pulse gate is a 32-bit period counter
+compared with a 32-bit width. The modulator forms the gated product of chip and tone, or the gated
+noise streams when the source selects noise.
+
+The waypoint sequencer steps through a 256-entry table of gain, delay and dwell, which carries the
+range-dependent power and delay of the source's antenna. Entries can last a single sample, so the
+sequencer prefetches two entries ahead. The delay line is a two-port macro written on port A and read
+on port B in every running cycle, and the gain unit scales I and Q in two pipelined 16x17
+multipliers.
+
+A valid flag travels with the samples from the modulator to the gain unit. The summer adds zero for a
+sample without it, and after a stop the source's clock stays on until the flag has left the gain unit
+(the source is then draining).
+
+Shared units
+------------
+
+The code memory holds four codes of 4,096 chips. Each source in memory mode keeps two code words, the
+one in use and the next. When it moves into a new word it requests the following one, which then has
+32 chips (at least 367 samples) to arrive. The reader serves the sources in round robin, one read a
+cycle, while any source is armed or running, whatever the sources' chip modes. An APB access to the
+code memory pauses the rotation for one cycle and takes no source's slot. An armed source loads both
+words for its start chip before the epoch and then sets CODE_READY.
+
+The noise unit runs two LFSR generators, A and B, and shapes each stream with an 8-tap symmetric FIR
+(four coefficients, pre-adders and four multipliers). A source that selects noise takes I from
+stream A and Q from stream B.
+
+The APB bridge passes each transfer to the clk domain as a four-phase request and acknowledge. The
+register bus carries one request at a time, and a unit answers within 20 clk cycles of its request.
+A whole core access, synchronizers and decode included, ends within 24 clk cycles (204 ns).
+
+Pipeline and alignment
+======================
+
+Cycle n is the interval after rising clk edge n. A value on a pin in cycle n is sampled at edge n+1,
+and a register holds X in cycle n when it loaded X at edge n.
+
+Satellite path
+--------------
+
+A satellite sample that stands on ``sat_tdata`` in cycle k stands on ``dac_tdata`` in cycle k+6. The
+latency is fixed for alignment with the satellite generator, so the path has six registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Register
+     - Holds in cycle
+     - Stage
+   * - 1
+     - k+1
+     - input register beside the west pins
+   * - 2
+     - k+2
+     - transit register in the middle of the die
+   * - 3
+     - k+3
+     - one carry-save reduction of the satellite and every source sample, then one 24-bit
+       carry-propagate add
+   * - 4
+     - k+4
+     - partial products of the scale multiplier, reduced to carry-save form
+   * - 5
+     - k+5
+     - final add and rounding
+   * - 6
+     - k+6
+     - saturation, and the DAC register beside the east pins
+
+Epoch and units
+---------------
+
+The epoch pin is registered at the west input register, which holds it in cycle e+1 for a pulse on
+the pin in cycle e. One more register distributes it, so every unit sees ``epoch_pulse`` in cycle
+p = e+2 and acts at edge p+1.
+
+Source time t counts samples from the epoch at pin cycle e that started the source. Sample y(t)
+stands at the source's output register in cycle p+14+t, next to the satellite sample of pin cycle
+e+t+14 in register 2, and both enter register 3 at the same edge.
+
+The noise unit started by the epoch at pin cycle e_n (p_n = e_n+2) holds its sample u on its output
+register, with a valid flag, in cycle p_n+6+u. A source's modulator reads it in that cycle for its
+own sample t when e+t = e_n+u.
+
+The active scale loads the pending scale at every epoch and applies from the output sample whose
+satellite stood on the pins in cycle e+14. A source's first sample, a stopped source's first zero and
+a new scale therefore all meet the same satellite sample.
+
+Number formats
+==============
+
+Values called signed are two's complement, and ``>>>`` is an arithmetic shift.
+
+NCO and chirp
+-------------
+
+Phase and frequency are 32-bit words, one LSB of frequency being 117.5 MHz / 2^32 (27.4 mHz). At
+t = 0 the frequency is FREQ_START and the phase PHASE_START, and
+``phase(t+1) = phase(t) + freq(t) mod 2^32``.
+
+Without a chirp the frequency stays constant. With a chirp (MODE bit 8) it steps by CHIRP_RATE every
+sample and reloads FREQ_START once it would pass FREQ_STOP:
+
+.. code-block:: text
+
+   passed    = (rate > 0 and freq(t) + rate > FREQ_STOP)
+            or (rate < 0 and freq(t) + rate < FREQ_STOP)
+   freq(t+1) = passed ? FREQ_START : freq(t) + rate  (mod 2^32)
+
+FREQ_START, FREQ_STOP, CHIRP_RATE and the frequency are signed 32-bit values. The sum in the test is
+taken exactly, at 33 bits, so a signed overflow of the 32-bit add counts as passing the stop value.
+A rate of zero never passes.
+
+Sine table
+----------
+
+The table address is ``a = phase[29:22]`` and the quadrant ``q = phase[31:30]``. Word a holds the
+cosine c in bits [15:0] and the sine s in bits [31:16] of 2π(a+0.5)/1024, as signed 16-bit values
+limited to ±32767. Software computes and writes them. The tone is taken from the word as written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - I
+     - Q
+   * - 0
+     - c
+     - s
+   * - 1
+     - −s
+     - c
+   * - 2
+     - −c
+     - −s
+   * - 3
+     - s
+     - −c
+
+Negation is plain 16-bit two's-complement negation. The half-step offset and the limit keep the fold
+free of overflow.
+
+Chips
+-----
+
+The chip-rate accumulator starts at CHIP_PHASE and adds ``r = min(CHIP_RATE, 0x1649D0AD)``
+(unsigned) every sample. The clamp is the 10.23 Mcps word, so a chip lasts at least 11.49 samples.
+After each sample t in which the add carries out of 32 bits, the generator advances by one chip.
+chip(t) is the chip in force at t, and chip bit 0 stands for +1, bit 1 for −1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - MODE[1:0]
+     - Source
+     - Rule
+   * - 0
+     - none
+     - chip bit 0
+   * - 1
+     - Gold pair
+     - 10-bit registers g1 and g2, bit i-1 holding stage i. They start at GOLD_INIT[9:0] and
+       GOLD_INIT[25:16]. The chip bit is ``g1[9] ^ g2[9]``. An advance shifts in ``g1[2]^g1[9]``
+       and ``g2[1]^g2[2]^g2[5]^g2[7]^g2[8]^g2[9]`` at bit 0.
+   * - 2
+     - memory code
+     - code c = MODE[5:4], chip index j starting at CODE_START[11:0] and advancing modulo 4,096.
+       The chip bit is bit j mod 32 of code word 128c + j/32.
+   * - 3
+     - random
+     - 32-bit LFSR s starting at LFSR_SEED. The chip bit is s[31], and an advance shifts in
+       ``s[31]^s[21]^s[1]^s[0]`` at bit 0. A zero seed gives chip bit 0 for ever.
+
+Pulse gate
+----------
+
+The counter starts at PULSE_START and steps as
+``cnt(t+1) = (cnt(t) + 1 >= PULSE_PERIOD) ? 0 : cnt(t) + 1``, compared at 33 bits. The gate is open
+while ``cnt(t) < PULSE_WIDTH``, all values unsigned 32-bit.
+
+Modulator
+---------
+
+With MODE bit 2 clear the sample is ``x(t) = gate(t) ? chip(t) * tone(t) : 0`` for I and Q, the chip
+negating both. With MODE bit 2 set it is ``gate(t) ? (A(u), B(u)) : 0`` with the noise sample
+``u = (e + t) - e_n``. That sample is zero when the noise unit was not running for it, which is
+when u < 0, when the noise unit was never started, or when u >= e_stop - e_n for a later epoch at pin
+cycle e_stop that stopped it. Samples before the start are zero, x(m) = 0 for m < 0.
+
+Waypoint entry
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:0]
+     - gain
+     - unsigned, 0xFFFF full scale
+   * - [24:16]
+     - delay
+     - samples, used as min(delay, 510)
+   * - [25]
+     - last
+     - the entry stays in force once reached
+   * - [26]
+     - loop
+     - after the entry the sequencer returns to WAYPOINT_START
+   * - [31:27]
+     - reserved
+     - stored, no effect
+   * - [63:32]
+     - dwell
+     - samples the entry stays in force, 0 acting as 1
+
+The first entry is E(0) = WAYPOINT_START[7:0]. After its dwell, entry i is followed by
+WAYPOINT_START if loop is set, stays in force if last is set, and is followed by (i+1) mod 256
+otherwise. Loop takes precedence over last. The entries used are those in the table at the starting
+epoch.
+
+Delay and gain
+--------------
+
+For I and Q separately, with the gain unsigned 16-bit:
+
+.. code-block:: text
+
+   y(t) = (x(t - 1 - min(delay(E(t)), 510)) * gain(E(t)) + 32768) >>> 16
+
+The result fits 16 bits without saturation. The delay line is written on port A at the write pointer
+in every running cycle and read on port B at ``write pointer - 1 - min(delay, 510)`` modulo 512, so
+the two ports never address one word in the same cycle, which the macro does not arbitrate. Words
+not written since the source started read as zero, so data from before a start or a reset never
+reaches the output. The longest delay is 511 samples (4.35 us).
+
+Noise
+-----
+
+Each generator is a 32-bit LFSR with the random-chip step, advanced 16 steps a cycle. It starts at
+NOISE_SEED_A or NOISE_SEED_B, and its sample is ``x(u) = state(u)[15:0]`` taken as signed, with
+x(u) = 0 for u < 0. Each FIR has four signed 12-bit coefficients h0 to h3:
+
+.. code-block:: text
+
+   acc(u) = sum over k = 0..3 of h_k * (x(u-k) + x(u-7+k))
+   out(u) = sat16((acc(u) + 1024) >>> 11)
+
+The filter history is cleared by the epoch that starts the unit.
+
+Summing frame and scale
+-----------------------
+
+The summer works in a 24-bit frame in which a 16-bit sample x stands as x * 32. Absent or invalid
+satellite samples count as zero:
+
+.. code-block:: text
+
+   sum = sat * 32 + sum over sources with a valid sample of y * 32
+   out = sat16((sum * scale + 4096) >>> 13)
+
+Five full-scale sources and the satellite sum to at most 6 * 2^15 * 32 = 6,291,456, below 2^23, so
+the sum never wraps. The scale is a 12-bit unsigned UQ4.8 value, 0x100 standing for 1.0.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Frequency
+     - Use
+   * - clk
+     - 117.5 MHz (8.51 ns)
+     - sample processing, macros, BIST (``BIST_CLK`` is clk)
+   * - apb_pclk
+     - 50 MHz (20 ns)
+     - APB side of the bridge, asynchronous to clk
+
+The constraints name each clock after its port, and there is no generated clock. Setup uncertainty
+is 0.25 ns and hold uncertainty 50 ps on both clocks in every mode. The clocks cross only through the
+bridge's synchronizers (``jwg_sync``, two flip-flops).
+
+Each source, the noise unit and the BIST sequencer have a clock gate, ``jwg_clock_gate`` around
+``sg13g2_slgcp_1``, with ``scan_en`` as its test enable. The gate is enabled while its unit is armed,
+running or draining, or has a register, table or BIST access pending. An armed unit thereby sees the
+epoch and a stopped one empties its pipeline. The configuration registers may sit on the free clock.
+
+Every flip-flop is a scan flip-flop. Sixteen chains hold the clk domain, balanced within one
+flip-flop, and a seventeenth holds the apb_pclk domain, so no chain crosses clocks. No chain ends on
+the first stage of a synchronizer. In the RTL the scan ports are declared and ``scan_out`` is tied
+low, and the chains are stitched in layout. In test mode both reset synchronizers are bypassed to
+their reset pins and every macro enable is held low.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - clk
+     - apb_pclk
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - 8.51 ns
+     - 20 ns, asynchronous to clk
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - 40 ns
+     - 40 ns
+
+Resets
+======
+
+Core reset
+----------
+
+``rst_n`` is synchronized to clk by ``jwg_reset_sync``, three flip-flops s1, s2 and s3 without
+asynchronous clear, so both edges of the core reset are synchronous to clk. The macro enables and
+the functional enables of the clock gates are ANDed with ``mem_allow = s2``, and ``core_rst_n = s3``
+drives the asynchronous clear of every other clk-domain register. The macros are thereby disabled one
+cycle before the registers that drive them are cleared, and no address, enable or gated clock
+changes inside a macro's setup and hold window. Asserting the reset asynchronously would do that and
+corrupt table contents that must survive.
+
+A register holds its reset value in cycle m when s3 is 0 in cycle m, and s3 in cycle m equals
+``rst_n`` in cycle m-3. A core reset clears every clk-domain register, configuration included, and
+keeps the SRAM contents. The sources and the noise unit go idle and a running BIST stops. Its effect
+at the ports is given in the interface specification, section Resets.
+
+The bridge sees the core reset through two more flip-flops in apb_pclk (``core_in_reset``), again
+with both edges synchronous. The clk-side response registers have no reset, so a transfer whose
+acknowledge arrived before the reset completes normally.
+
+APB reset
+---------
+
+``apb_presetn`` enters a two-stage synchronizer in apb_pclk, with asynchronous assertion and
+synchronous release. It clears only the APB side of the bridge, and the core keeps running with its
+configuration. The bridge's held address, write data, strobes and write flag have no reset, so a
+request that has reached the core completes there on stable data while the APB side is in reset. Its
+response is dropped, and the bridge starts from an idle handshake.
+
+Minimum lengths
+---------------
+
+``rst_n`` must stay low for at least 16 clk cycles (136 ns). The slowest path it must reach is the
+bridge's view. ``rst_n`` can fall just after an apb_pclk edge, so the view's first flip-flop samples
+it up to one period later and the second one period after that. The bridge needs one more period to
+end a transfer in flight with PSLVERR and withdraw its request, 60 ns (7.1 clk cycles) in all. In the
+core, s3 falls three cycles after ``rst_n`` is first sampled low, the macro enables one cycle
+earlier, and the clear of the pipelines is asynchronous from there. The three synchronizer stages
+have no reset and hold unknown values at power-up until they have sampled ``rst_n`` low three times.
+At the minimum length the request is withdrawn at least 76 ns before ``rst_n`` rises, and the core's
+request synchronizer leaves reset at least two cycles after that, so no stale request reaches the
+core.
+
+``apb_presetn`` must stay low for at least 16 apb_pclk cycles (320 ns). A request that reached the
+core just before the reset takes up to the slowest core access to be answered, 204 ns. The core then
+needs up to three clk cycles (25.5 ns) to see the withdrawn request and lower its acknowledge, and
+the low acknowledge needs up to three apb_pclk periods (60 ns) to pass the bridge's two-flop
+synchronizer. The sum is 290 ns, so the acknowledge is low before the APB side leaves reset, and the
+synchronous release adds two more periods.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 33 12 15 20
+
+   * - Use
+     - Kit macro
+     - Count
+     - Size (um)
+     - Wrapper
+   * - delay line
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``NUM_SOURCES``
+     - 685.49 x 219.77
+     - ``jwg_sram_delay``
+   * - sine table
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``NUM_SOURCES``
+     - 416.64 x 118.78
+     - ``jwg_sram_sine``
+   * - waypoint table
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - ``NUM_SOURCES``
+     - 784.48 x 118.78
+     - ``jwg_sram_waypoint``
+   * - code memory
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 1
+     - 416.64 x 191.34
+     - ``jwg_sram_code``
+
+``A_DLY`` and ``B_DLY`` are tied to 1. APB byte strobes become the macros' bit masks.
+
+SRAM timing rules
+-----------------
+
+At the slow corner the clock-to-output time is 6.6 ns for the 2P 512x32 macro, 6.4 ns for the 1P
+512x32 and 5.2 ns for the 1P 256-word macros. With the 5% derate and the setup uncertainty the 2P
+macro leaves 8.51 − 0.25 − 1.05 x 6.6 = 1.33 ns for the wire and the capture register's setup.
+Every macro output is therefore captured by a register beside its pins, with no logic between.
+
+Address and data inputs need 0.85 to 1.16 ns of hold at the slow corner and 0.34 to 0.46 ns at the
+fast corner. The tree clocks the macros up to 0.25 ns ahead of the registers around them, which
+helps both the output path and input hold, and delay cells close the rest of the hold. Address and
+data have about 0.7 ns of negative setup, and the enables 0.3 to 1.0 ns of positive setup, which
+leaves several nanoseconds of input setup slack.
+
+No macro may be accessed in the cycle before or after its ``*_BIST_EN`` changes.
+
+BIST
+====
+
+BIST runs March C- ({w0}; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); {r0}) on every macro at
+once, each over its own depth, first with a solid and then with a checkerboard background. The
+two-port macros are tested through port A and then through port B. The sequencer broadcasts one
+command a cycle over the largest depth, and each collar acts only on its own port and on addresses
+below its depth. The checkerboard word for data bit d at address a is
+``{W{d}} ^ {W/2{2'b10}} ^ {W{a[0]}}`` for a macro of width W, and the solid word is ``{W{d}}``.
+
+The collar is registered. It holds the address, the control bits and the two background bits,
+fans the background out to the data pins and compares the captured read data into a sticky fail
+bit. It holds ``*_MEN`` and ``*_BIST_MEN`` low in the cycle before and after every change of
+``*_BIST_EN``, and each wrapper asserts that rule. The sequencer waits at least four cycles after it
+changes the BIST mode before its first command, after its last command before changing the mode
+back, and after its last read before it reads the fail bits.
+
+The run takes 10 operations x 512 addresses x 2 backgrounds x 2 ports = 20,480 commands, so the
+waits have 4,520 cycles of the 25,000-cycle limit. Table contents are undefined after BIST. The BIST
+run of the testbench must pass on the final netlist.
+
+Floorplan
+=========
+
+Data flows from west to east, so the outline is a 1.5:1 rectangle, wider than tall. Utilization is
+53% on the area that the macros, their halos and the keep-out leave.
+
+Outline
+-------
+
+The macros cover 1,253,000 um2 at ``NUM_SOURCES`` = 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - 2P 512x32
+     - 150,650
+     - 4
+     - 602,601
+   * - 1P 256x32
+     - 49,488
+     - 4
+     - 197,954
+   * - 1P 256x64
+     - 93,181
+     - 4
+     - 372,722
+   * - 1P 512x32
+     - 79,720
+     - 1
+     - 79,720
+
+With a 20 um halo around each, they block 1,673,000 um2. The keep-out takes 12% of the outline.
+For about 690,000 um2 of cells at 53% the outline area is
+
+.. code-block:: text
+
+   A = (690,000 / 0.53 + 1,673,000) / (1 - 0.12) = 3,381,000 um2
+
+which is 2,252 x 1,501 um at 1.5:1. The first estimate is 2,250 x 1,500 um. It leaves 1,297,000 um2
+for cells, enough for 687,000 um2 at 53%.
+
+The estimate is not the final outline. At RTL freeze the outline is recomputed with the same formula
+from the cell area of the first routed design, after scan, tree and repair, because the synthesized
+area is no basis. Scan alone adds 14.5 um2 a flip-flop, and the tree and repair add 8 to 24%. The
+halo area is then taken from the placed macros. Where the macro rows need more room than that outline
+leaves, the outline is widened to the rows and the extra room becomes halo, so utilization on the
+area left stays 53%.
+
+Keep-out
+--------
+
+The chip's clock synthesizer takes a square of 12% of the outline at the north-east corner,
+405,000 um2 or 636.4 um a side at the estimate (x 1,613.6 to 2,250, y 863.6 to 1,500). It carries
+placement and routing blockages on every layer from Metal1 to TopMetal1, and no power grid.
+
+Regions
+-------
+
+Macros are placed in R0 or MX only, so their Metal2 pins face a channel. A channel is at least 100
+um between the facing macro edges. Macros side by side or back to back stand one halo (20 um)
+apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Region
+     - First extent (um)
+     - Contents
+   * - West column
+     - x 0 to 873.3
+     - waypoint tables, sine tables and the code memory in seven rows around four channels. NCOs,
+       sine and cosine folds, chip generators, modulators, waypoint capture and step logic, code
+       reader, epoch and satellite input registers
+   * - Middle column
+     - x 873.3 to 1,598.8
+     - the delay lines in four rows around two channels. Delay pointers, read masks, pulse gates,
+       satellite transit register
+   * - South-east
+     - x 1,613.6 to 2,250, y 0 to 863.6
+     - noise unit, gain multipliers, summer and DAC register at the east pins, APB bridge,
+       register decoder and BIST sequencer at the south pins
+
+The west column holds four waypoint rows, two rows of two sine tables and a row with the code
+memory. The sine rows are the widest, 20 + 416.64 + 20 + 416.64 = 873.3 um, and a waypoint row needs
+804.5 um. The seven rows have 904.0 um of macro height, and with four channels, three back-to-back
+gaps and the south halo the column is 1,384.0 um tall, 116 um less than the outline. The middle
+column is one delay line and its two halos wide (725.5 um), and its four rows need 1,139.1 um. The
+two columns end at 1,598.8 um, 14.8 um west of the keep-out. The keep-out side is 0.283 W, so the
+columns fit beside it in any outline at least 2,229 um wide, and the outline is not made narrower
+than that at freeze.
+
+The west column is the tightest region. Its macros and halos leave it about 400,000 um2, against
+about 210,000 um2 for its registers alone. Regions are balanced from the first synthesis's area per
+unit, each between 50 and 60% locally, by moving whole units along the data flow. The noise unit,
+the pulse gates and the register files are the ones that move. Where the gain multipliers and the
+macros' clock buffers meet, placement density is capped so the clock buffers find room.
+
+Pins
+----
+
+The satellite and epoch pins enter the west edge level with a channel. The DAC pins leave the east
+edge between y = 100 and 800 um, below the keep-out. The APB, test, clock and reset pins sit on the
+south edge, east of the middle column.
+
+Power grid
+==========
+
+The block uses Metal1 to TopMetal1. TopMetal2 belongs to the chip, whose straps feed each rail (VDD,
+VSS) at five taps, three on the south edge at x = W/8, 3W/8 and 5W/8 (281.25, 843.75 and 1,406.25
+um) and two on the west edge at y = H/4 and 3H/4 (375 and 1,125 um). Each tap is a block pin on
+TopMetal1.
+
+The grid is built from Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps,
+joined to the taps by a TopMetal1 bus along the south and west core edges. The Metal5 straps also
+cross the macros' Metal4 supply pins, which connect ``VDD!`` and ``VDDARRAY!`` to VDD and ``VSS!``
+to VSS. The macros block Metal1 to Metal4, so straps over them are Metal5 and TopMetal1 only, and
+added straps take tracks from the channels beside them. Each grid change is therefore followed by a
+routing and a timing run. The grid stops at the keep-out.
+
+The limit is 2% static drop per rail at 1.2 times the power-virus current. Static drop scales with
+current, so at the virus current the limit is 2% / 1.2 = 1.667%, taken as 1.66%, which is 19.9 mV
+at 1.2 V. The
+region south of the keep-out, where the summer meets the DAC edge, is farthest from every tap. The
+grid is denser there and the summer is kept compact.
+
+Clock tree
+==========
+
+``clk`` enters on the south edge. A buffered trunk runs to the die centre, and a balanced
+distribution on Metal4 and Metal5, at double width and spacing, reaches each channel, where clusters
+of at most eight sinks are driven. Insertion delay is at most 3.0 ns, to balance with the satellite
+generator, and skew at most 0.6 ns at the slow corner. Both are measured over every sink of the
+tree, macro clock pins included, by a project script. The macro clock pins are scheduled up to 0.25
+ns early, which leaves the flip-flops 0.35 ns of skew. ``scan_en`` has its own buffer tree.
+
+Flow
+====
+
+Synthesis keeps every register. The back end then runs these stages, each saving a database:
+
+#. floorplan, macro and pin placement by query
+#. power grid
+#. scan replacement and global placement
+#. scan stitching by location and detailed placement
+#. clock tree, constraint re-read and repair
+#. global and detailed routing, fill
+#. GDS merge and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC)
+
+On every landing CI runs the sign-off command's lock, design and bench checks and the flow through
+global placement, and equivalence then compares that netlist with the RTL. The full rebuild from a
+clean checkout to GDS and sign-off runs outside CI. The level name is ``jwg``, and its limits are
+locked in ``signoff/jwg.limits.toml``. The tools that run each step are listed in ``tools/``.
