@@ -1,5 +1,5 @@
 module jwg #(
-  parameter int NUM_SOURCES = 4
+  parameter int NUM_SOURCES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module jwg_code_mem #(
-  parameter int NUM_SOURCES = 4
+  parameter int NUM_SOURCES = 3
 ) (
   input  logic        clk,
   input  logic        core_rst_n,

@@ -1,5 +1,5 @@
 module jwg_global_regs #(
-  parameter int NUM_SOURCES = 4,
+  parameter int NUM_SOURCES = 3,
   parameter int NUM_MACROS  = 3 * NUM_SOURCES + 1
 ) (
   input  logic        clk,
