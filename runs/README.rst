@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in the functional mode, in ns. Area is
+standard-cell area in um2 without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - synth-trial
+     - bcd4274
+     - synthesis (3, 4, 5 sources)
+     - +0.25 (estimate, 3 sources)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 835,422 (3 sources)
+     - synth-trial.rst

@@ -1,0 +1,64 @@
+include = "signoff/jwg.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/jwg/synth/jwg.synth.v"
+def = "build/jwg/final/jwg.final.def"
+gds = "build/jwg/final/jwg.final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jwg.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jwg.sdc"]
+
+# crossings between the asynchronous clocks and from the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is synchronized on both edges by three plain flip-flops, and the bridge takes its own two-flop view"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.*"]
+to = ["u_apb_bridge.u_request_sync.*", "u_apb_bridge.u_acknowledge_sync.*"]
+reason = "the four-phase request and acknowledge each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_*", "u_apb_bridge.response_*"]
+reason = "held address, write data and response words are read only after the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn", "test_mode"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are bypassed and the resets are held released"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted and stitched by the layout flow"
