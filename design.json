@@ -60,6 +60,8 @@
     "files": [
       "model/jwg_model_pkg.sv",
       "tb/jwg_tb_pkg.sv",
+      "tb/jwg_tb_if.sv",
+      "tb/jwg_bench_pkg.sv",
       "tb/jwg_tb.sv"
     ],
     "inc": [],
@@ -68,7 +70,16 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
-      "+test=bist"
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_random +seed=7",
+      "+test=reset_sweep",
+      "+test=epoch",
+      "+test=access",
+      "+test=codemem",
+      "+test=stop"
     ]
   },
   "spec": "doc/plan.rst",
