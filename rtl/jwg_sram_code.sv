@@ -128,10 +128,23 @@ module jwg_sram_code (
     end
   end
 
+  // The flag starts set in simulation and is cleared by the first core reset, so the checks
+  // ignore the random state before it. Only the assertions read it. The guard also skips the
+  // first cycle after the flag clears, because $past still reaches back before the reset there.
+  logic before_reset;
+
+  initial before_reset = 1'b1;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      before_reset <= 1'b0;
+    end
+  end
+
   // guard cycles around every change of BIST_EN
   property enables_low_around_bist_en;
-    @(posedge clk) disable iff (!core_rst_n)
-      (macro_bist_en != $past(macro_bist_en))
+    @(posedge clk) disable iff (!core_rst_n || before_reset)
+      (!$past(before_reset) && (macro_bist_en != $past(macro_bist_en)))
         |-> (!macro_men && !macro_bist_men_gated && !$past(macro_men) && !$past(macro_bist_men_gated));
   endproperty
 

@@ -163,14 +163,27 @@ module jwg_sram_delay (
     end
   end
 
+  // The flag starts set in simulation and is cleared by the first core reset, so the checks
+  // ignore the random state before it. Only the assertions read it. The guard also skips the
+  // first cycle after the flag clears, because $past still reaches back before the reset there.
+  logic before_reset;
+
+  initial before_reset = 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      before_reset <= 1'b0;
+    end
+  end
+
   enable_guard_a: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    (bist_en_a == $past(bist_en_a)) || (!macro_men_a && !macro_bist_men_a && !$past(macro_men_a) && !$past(macro_bist_men_a))
+    @(posedge clk) disable iff (!rst_n || before_reset)
+    $past(before_reset) || (bist_en_a == $past(bist_en_a)) || (!macro_men_a && !macro_bist_men_a && !$past(macro_men_a) && !$past(macro_bist_men_a))
   );
 
   enable_guard_b: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    (bist_en_b == $past(bist_en_b)) || (!macro_men_b && !macro_bist_men_b && !$past(macro_men_b) && !$past(macro_bist_men_b))
+    @(posedge clk) disable iff (!rst_n || before_reset)
+    $past(before_reset) || (bist_en_b == $past(bist_en_b)) || (!macro_men_b && !macro_bist_men_b && !$past(macro_men_b) && !$past(macro_bist_men_b))
   );
 
 endmodule

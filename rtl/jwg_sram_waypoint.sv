@@ -95,9 +95,22 @@ module jwg_sram_waypoint (
     end
   end
 
+  // The flag starts set in simulation and is cleared by the first core reset, so the checks
+  // ignore the random state before it. Only the assertions read it. The guard also skips the
+  // first cycle after the flag clears, because $past still reaches back before the reset there.
+  logic before_reset;
+
+  initial before_reset = 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      before_reset <= 1'b0;
+    end
+  end
+
   enable_guard: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    (bist_en == $past(bist_en)) || (!macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men))
+    @(posedge clk) disable iff (!rst_n || before_reset)
+    $past(before_reset) || (bist_en == $past(bist_en)) || (!macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men))
   );
 
 endmodule

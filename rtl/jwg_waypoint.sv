@@ -40,7 +40,7 @@ module jwg_waypoint (
 
   typedef struct packed {
     logic [31:0] dwell;
-    logic        last;
+    logic        hold;
     logic [8:0]  delay;
     logic [15:0] gain;
   } queued_t;
@@ -51,7 +51,7 @@ module jwg_waypoint (
   queued_t                head;
   logic [8:0]             current_delay;
   logic [15:0]            current_gain;
-  logic                   current_last;
+  logic                   current_hold;
   logic [1:0]             write_slot;
   logic [1:0]             read_slot;
   logic [2:0]             count;
@@ -196,7 +196,8 @@ module jwg_waypoint (
 
   // prefetch queue
   assign push = (item_b == ITEM_READ) | (item_b == ITEM_START);
-  assign push_entry = (item_b == ITEM_START) ? {cache.dwell, cache.last, cache.delay, cache.gain} : {captured.dwell, captured.last, captured.delay, captured.gain};
+  // loop takes precedence over last, so only an entry with last alone is held
+  assign push_entry = (item_b == ITEM_START) ? {cache.dwell, cache.last & ~cache.loop, cache.delay, cache.gain} : {captured.dwell, captured.last & ~captured.loop, captured.delay, captured.gain};
   assign head = queue[read_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -231,7 +232,7 @@ module jwg_waypoint (
 
   // entry in force, one stage ahead of the delay-line read address
   assign load_first = sample_valid & ~consumer_active;
-  assign advance = sample_valid & consumer_active & ~current_last & (remaining[31:1] == '0);
+  assign advance = sample_valid & consumer_active & ~current_hold & (remaining[31:1] == '0);
   assign pop = load_first | advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,14 +240,14 @@ module jwg_waypoint (
       consumer_active <= 1'b0;
       current_delay <= '0;
       current_gain <= '0;
-      current_last <= 1'b0;
+      current_hold <= 1'b0;
       remaining <= '0;
     end else begin
       consumer_active <= sample_valid;
       if (pop) begin
         current_delay <= head.delay;
         current_gain <= head.gain;
-        current_last <= head.last;
+        current_hold <= head.hold;
         remaining <= head.dwell;
       end else if (sample_valid) begin
         remaining <= remaining - 32'd1;
@@ -257,7 +258,19 @@ module jwg_waypoint (
   assign delay = current_delay;
   assign gain = current_gain;
 
-  queue_underflow: assert property (@(posedge clk) disable iff (!rst_n) !pop || (count != '0));
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !push || pop || (count != 3'(DEPTH)));
+  // The flag starts set in simulation and is cleared by the first core reset, so the checks
+  // ignore the random state before it. Only the assertions read it.
+  logic before_reset;
+
+  initial before_reset = 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      before_reset <= 1'b0;
+    end
+  end
+
+  queue_underflow: assert property (@(posedge clk) disable iff (!rst_n || before_reset) !pop || (count != '0));
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || before_reset) !push || pop || (count != 3'(DEPTH)));
 
 endmodule
