@@ -595,6 +595,7 @@ package jwg_model_pkg;
       delay = entry_low[24:16];
       if (delay > 510)
         delay = 510;
+      // the line adds one sample of its own, so delay 0 reads x(t - 1)
       source_index = t - 1 - longint'(delay);
       delayed = (source_index < 0) ? 32'h0 : delay_history[k][source_index[8:0]];
       delayed_unknown = (source_index < 0) ? 0 : delay_unknown[k][source_index[8:0]];

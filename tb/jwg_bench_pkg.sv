@@ -46,6 +46,7 @@ class jwg_bench;
   logic [31:0] seen_data;
 
   bit capture_on = 1'b0;
+  longint capture_first = 0;
   logic [32:0] capture[$];
   bit count_on = 1'b0;
   longint valid_count = 0;
@@ -96,8 +97,10 @@ class jwg_bench;
                      valid, expected, seen_valid, seen_data));
   endfunction
 
+  // capture[0] holds the output of the cycle in which start_capture is called
   task start_capture();
     capture.delete();
+    capture_first = cycle;
     capture_on = 1'b1;
   endtask
 
@@ -549,17 +552,19 @@ class jwg_bench;
     end
   endfunction
 
-  // checks a capture started in the epoch cycle against the reference
-  function void check_capture_reference(string what, logic [31:0] expected[$]);
+  // checks a capture against the reference, with sample y(t) on the pins in cycle e + 20 + t
+  function void check_capture_reference(string what, logic [31:0] expected[$], longint e);
     int bad = 0;
+    int offset = int'(e - capture_first);
     for (int n = 0; n < 20; n++)
-      if (n < capture.size() && capture[n] != {1'b1, 32'h0}) begin
+      if (offset + n >= 0 && offset + n < capture.size() && capture[offset + n] != {1'b1, 32'h0}) begin
         bad++;
         if (bad <= 3) fail($sformatf("%s: output %0d cycles after the epoch is %09h before the source can reach it",
-                                     what, n, capture[n]));
+                                     what, n, capture[offset + n]));
       end
     for (int t = 0; t < expected.size(); t++) begin
-      logic [32:0] seen = (20 + t < capture.size()) ? capture[20 + t] : 33'h0;
+      int index = offset + 20 + t;
+      logic [32:0] seen = (index >= 0 && index < capture.size()) ? capture[index] : 33'h0;
       if (seen != {1'b1, expected[t]}) begin
         bad++;
         if (bad <= 3) fail($sformatf("%s: sample %0d (epoch + %0d cycles): expected %08h, seen valid %0b data %08h",
@@ -582,7 +587,7 @@ class jwg_bench;
     clk_wait(samples + 24);
     stop_capture();
     single_source_reference(c, entries, samples, expected);
-    check_capture_reference(what, expected);
+    check_capture_reference(what, expected, e);
   endtask
 
   // start of every run
@@ -1404,8 +1409,8 @@ class jwg_bench;
     stop_capture();
     check_status_with_model();
     single_source_reference(c, '{waypoint(16'hFFFF, 9'd0, 32'd1, 1'b1)}, int'(e_stop - e), expected);
-    while (expected.size() < capture.size() - 20) expected.push_back(32'h0);
-    check_capture_reference("stop at the next epoch", expected);
+    while (expected.size() < capture.size() - 21) expected.push_back(32'h0);
+    check_capture_reference("stop at the next epoch", expected, e);
     stop_everything();
 
     // dwell 1 keeps the waypoint table busy, so a read there ends in PSLVERR after its wait
