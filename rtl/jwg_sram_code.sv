@@ -138,6 +138,8 @@ module jwg_sram_code (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       before_reset <= 1'b0;
+    end else begin
+      before_reset <= before_reset;
     end
   end
 

@@ -105,6 +105,8 @@ module jwg_sram_sine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       before_reset <= 1'b0;
+    end else begin
+      before_reset <= before_reset;
     end
   end
 

@@ -267,6 +267,8 @@ module jwg_waypoint (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       before_reset <= 1'b0;
+    end else begin
+      before_reset <= before_reset;
     end
   end
 
