@@ -1,0 +1,2 @@
+# place and route
+PNR = laypnr -no_splash -exit
