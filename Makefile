@@ -1,0 +1,49 @@
+# Dazhou-JWG block build
+#   make bench       testbench runs on the RTL (sign-off groups lock, design, bench)
+#   make synth       synthesis at the slow corner
+#   make place       floorplan, grid, scan, placement
+#   make ci          what continuous integration runs
+#   make signoff     every level from a clean checkout, then the sign-off command and the project's checks
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build/jwg
+THREADS ?= 8
+NUM_SOURCES ?= 3
+
+include tools/tools.mk
+include tools/pnr.mk
+include flow/flow.mk
+
+.PHONY: bench early check-floorplan ci signoff clean
+
+bench:
+	signoff run signoff/jwg.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD) build/signoff
+
+# continuous integration
+CI_LOG := $(BUILD)/ci
+CI_STEPS := bench flow equiv early floorplan
+
+ci:
+	@mkdir -p $(CI_LOG)
+	@rm -f $(CI_LOG)/*.result
+	-@$(MAKE) --no-print-directory ci-bench > $(CI_LOG)/bench.log 2>&1; echo $$? > $(CI_LOG)/bench.result
+	-@$(MAKE) --no-print-directory ci-flow > $(CI_LOG)/flow.log 2>&1; echo $$? > $(CI_LOG)/flow.result
+	-@$(MAKE) --no-print-directory equiv > $(CI_LOG)/equiv.log 2>&1; echo $$? > $(CI_LOG)/equiv.result
+	-@$(MAKE) --no-print-directory early > $(CI_LOG)/early.log 2>&1; echo $$? > $(CI_LOG)/early.result
+	-@$(MAKE) --no-print-directory check-floorplan > $(CI_LOG)/floorplan.log 2>&1; echo $$? > $(CI_LOG)/floorplan.result
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  if [ "$$(cat $(CI_LOG)/$$step.result)" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; tail -n 25 $(CI_LOG)/$$step.log; fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-bench:
+	signoff run signoff/jwg.toml --only lock,design,bench
+
+ci-flow: place
+
+early: $(BUILD)/place.def
+	signoff run signoff/jwg.toml --early $(BUILD)/place.def

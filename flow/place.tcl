@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage pdn
+set_wire_parasitics
+read_constraints
+set_routing_layers -signal Metal2-TopMetal1
+
+# global placement
+# timing-driven placement is safe here because the scan flops were swapped by odb, not by the DFT commands.
+set place_density 0.62
+global_placement -timing_driven -density $place_density
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# constraint checks
+# The reset synchronizers' first stages take rst_n and apb_presetn under a set_max_delay bound with no input
+# delay, which check_setup lists as unconstrained. Such an endpoint is accepted only when every startpoint of
+# its fan-in is one of those ports.
+set asynchronous_ports {rst_n apb_presetn}
+tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks}
+set open_findings {}
+set accepted {}
+foreach line [split $setup_log \n] {
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+    set in_endpoints 1
+    continue
+  }
+  if {[regexp {^Warning:} $line]} {
+    set in_endpoints 0
+    lappend open_findings $line
+    continue
+  }
+  if {![info exists in_endpoints] || !$in_endpoints || ![regexp {^\s+(\S+)$} $line -> endpoint]} {
+    continue
+  }
+  set starts [lsort -unique [lmap pin [get_fanin -to [get_pins $endpoint] -startpoints_only -flat] {get_full_name $pin}]]
+  if {[llength $starts] && [llength [lmap start $starts {expr {$start in $asynchronous_ports ? [continue] : $start}}]] == 0} {
+    lappend accepted "$endpoint (from [join $starts {, }])"
+  } else {
+    lappend open_findings "unconstrained endpoint $endpoint (from [join $starts {, }])"
+  }
+}
+foreach item $accepted {
+  puts "asynchronous input bounded by set_max_delay: $item"
+}
+if {[llength $open_findings]} {
+  puts $setup_log
+  error "the constraints leave endpoints or clocks open:\n[join $open_findings \n]"
+}
+
+# reports
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu_area}]
+  }
+}
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box getDX] * [$box getDY] / $dbu_area}]
+}
+
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > [file join $reports place_setup.txt]
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > [file join $reports place_hold.txt]
+tee -quiet -variable worst {report_worst_slack -max -digits 3}
+tee -quiet -variable total {report_tns -max -digits 3}
+set summary [open [file join $reports place.txt] w]
+puts $summary [string trim $worst]
+puts $summary [string trim $total]
+puts $summary [format "cells %.0f um2 on %.0f um2 of rows, utilization %.1f%%" \
+  $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+close $summary
+
+stage_done place
+write_verilog [file join $results place.v]

@@ -1,0 +1,537 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef [lsort [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*.lef]] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+proc pass {message} {
+  puts "pass $message"
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# targets
+# utilization is taken before the clock tree and timing repair, which add up to a fifth, so the band around
+# the 53% target reaches down to 44%.
+set utilization_band {44.0 60.0}
+set keepout_share 0.12
+set halo 20.0
+set min_channel 100.0
+set clk_chains 16
+set dac_band {100.0 800.0}
+set signal_pin_layers {Metal2 Metal3}
+set block_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set grid [$tech getManufacturingGrid]
+set keepout_side [expr {ceil(sqrt($keepout_share * $die_width * $die_height) / [microns $grid] - 1e-6) * [microns $grid]}]
+set keepout [odb::Rect]
+$keepout init [dbu [expr {$die_width - $keepout_side}]] [dbu [expr {$die_height - $keepout_side}]] [$die xMax] [$die yMax]
+
+proc inside {outer inner} {
+  return [expr {[$inner xMin] >= [$outer xMin] && [$inner yMin] >= [$outer yMin] \
+    && [$inner xMax] <= [$outer xMax] && [$inner yMax] <= [$outer yMax]}]
+}
+
+proc overlap {a b} {
+  return [expr {min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin]) \
+    && min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])}]
+}
+
+proc rect {x0 y0 x1 y1} {
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  return $box
+}
+
+proc box_rect {box} {
+  return [rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc bloat {box amount} {
+  set step [dbu $amount]
+  return [rect [expr {[$box xMin] - $step}] [expr {[$box yMin] - $step}] \
+    [expr {[$box xMax] + $step}] [expr {[$box yMax] + $step}]]
+}
+
+proc clip {box limit} {
+  return [rect [expr {max([$box xMin], [$limit xMin])}] [expr {max([$box yMin], [$limit yMin])}] \
+    [expr {min([$box xMax], [$limit xMax])}] [expr {min([$box yMax], [$limit yMax])}]]
+}
+
+# area covered by a set of rectangles, counted once where they overlap
+proc union_area {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set x0 [lindex $xs $i]
+    set x1 [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set y0 [lindex $ys $j]
+      set y1 [lindex $ys [expr {$j + 1}]]
+      foreach box $boxes {
+        if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+          set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+          break
+        }
+      }
+    }
+  }
+  return [expr {$area / double([$::block getDbUnitsPerMicron]) ** 2}]
+}
+
+# macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set blockages {}
+foreach blockage [$block getBlockages] {
+  lappend blockages [box_rect [$blockage getBBox]]
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [box_rect [$inst getBBox]]
+  if {[$inst getOrient] ni {R0 MX}} {
+    fail "macro $name is placed in [$inst getOrient], only R0 and MX face its pins to a channel"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "macro $name is off the manufacturing grid"
+  }
+  if {![inside $core $box]} {
+    fail "macro $name lies outside the core"
+  }
+  set covered 0
+  set wanted [clip [bloat $box $halo] $core]
+  foreach blockage $blockages {
+    if {[inside $blockage $wanted]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "macro $name has no placement halo of $halo um"
+  }
+  set pins_up [expr {[$inst getOrient] eq "MX"}]
+  set channel_end [expr {$pins_up ? [$core yMax] : [$core yMin]}]
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [box_rect [$other getBBox]]
+    if {[overlap [bloat $box [expr {$halo - 0.001}]] $other_box]} {
+      fail "macros $name and [$other getName] stand closer than one halo"
+    }
+    if {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]} {
+      if {$pins_up && [$other_box yMin] >= [$box yMax]} {
+        set channel_end [expr {min($channel_end, [$other_box yMin])}]
+      } elseif {!$pins_up && [$other_box yMax] <= [$box yMin]} {
+        set channel_end [expr {max($channel_end, [$other_box yMax])}]
+      }
+    }
+  }
+  set channel [microns [expr {abs($channel_end - ($pins_up ? [$box yMax] : [$box yMin]))}]]
+  if {$channel < $min_channel} {
+    fail "macro $name faces its pins to a channel of $channel um, under $min_channel um"
+  }
+}
+pass "[llength $macros] macros checked for orientation, grid, halo and channel"
+
+# keep-out
+set keepout_text [format "x %.1f to %.1f, y %.1f to %.1f" [microns [$keepout xMin]] $die_width \
+  [microns [$keepout yMin]] $die_height]
+foreach inst [$block getInsts] {
+  if {[overlap [box_rect [$inst getBBox]] $keepout]} {
+    fail "instance [$inst getName] lies in the keep-out"
+  }
+}
+set placement_blocked 0
+foreach blockage $blockages {
+  if {[inside $blockage $keepout]} {
+    set placement_blocked 1
+  }
+}
+if {!$placement_blocked} {
+  fail "the keep-out ($keepout_text) has no placement blockage"
+}
+foreach layer_name $block_layers {
+  set blocked 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer_name && [inside [box_rect $box] $keepout]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    fail "the keep-out has no routing blockage on $layer_name"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[overlap [box_rect $box] $keepout]} {
+        fail "supply wire of [$net getName] enters the keep-out at [microns [$box xMin]] [microns [$box yMin]]"
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [overlap [box_rect [$wire getBBox]] $keepout]} {
+    fail "wiring of net [$net getName] enters the keep-out"
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlap [box_rect $box] $keepout]} {
+        fail "pin [$bterm getName] lies in the keep-out"
+      }
+    }
+  }
+}
+pass "keep-out $keepout_text checked for cells, metal and blockages"
+
+# regions
+set west_macros {}
+set middle_edge 0
+foreach inst $macros {
+  set box [box_rect [$inst getBBox]]
+  if {[microns [$box xMin]] < $die_width / 4} {
+    lappend west_macros $box
+  }
+  if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    set middle_edge [expr {max($middle_edge, [$box xMax])}]
+  }
+}
+set west_edge 0
+foreach box $west_macros {
+  set west_edge [expr {max($west_edge, [$box xMax])}]
+}
+set west_region [rect [$die xMin] [$die yMin] [expr {$west_edge + [dbu $halo]}] [$die yMax]]
+set middle_region [rect [expr {$west_edge + [dbu $halo]}] [$die yMin] [expr {$middle_edge + [dbu $halo]}] [$die yMax]]
+set east_region [rect [expr {$middle_edge + [dbu $halo]}] [$die yMin] [$die xMax] [$die yMax]]
+
+# utilization
+# taken overall and in each region, on the core area that macros, halos and the keep-out leave
+set taken {}
+foreach inst $macros {
+  lappend taken [bloat [box_rect [$inst getBBox]] $halo]
+}
+lappend taken $keepout
+
+proc free_area {region} {
+  set area [clip $region $::core]
+  set parts {}
+  foreach box $::taken {
+    if {[overlap $box $area]} {
+      lappend parts [clip $box $area]
+    }
+  }
+  return [expr {[microns [$area dx]] * [microns [$area dy]] - [union_area $parts]}]
+}
+
+proc cell_area {region} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![$master isBlock] && $x >= [$region xMin] && $x < [$region xMax] && $y >= [$region yMin] && $y < [$region yMax]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+foreach {label region} [list "whole block" [rect [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+    "west column" $west_region "middle column" $middle_region "south-east" $east_region] {
+  set cells [cell_area $region]
+  set free [free_area $region]
+  set utilization [expr {100.0 * $cells / $free}]
+  set text [format "%s utilization %.1f%% (%.0f um2 of cells on %.0f um2 left by macros, halos and keep-out)" \
+    $label $utilization $cells $free]
+  if {$utilization < [lindex $utilization_band 0] || $utilization > [lindex $utilization_band 1]} {
+    fail "$text, outside [lindex $utilization_band 0] to [lindex $utilization_band 1]%"
+  } else {
+    pass $text
+  }
+}
+
+# pins
+proc pin_box {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes $box
+    }
+  }
+  return $boxes
+}
+
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set boxes [pin_box $bterm]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  if {[llength $boxes] != 1} {
+    fail "port $name has [llength $boxes] pin shapes"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set layer [[$box getTechLayer] getName]
+  if {$layer ni $signal_pin_layers} {
+    fail "port $name is on $layer"
+  }
+  set on_west [expr {[$box xMin] == [$die xMin]}]
+  set on_east [expr {[$box xMax] == [$die xMax]}]
+  set on_south [expr {[$box yMin] == [$die yMin]}]
+  if {[string match sat_* $name] || $name eq "epoch"} {
+    set level 1
+    foreach macro $west_macros {
+      if {[$box yMax] > [$macro yMin] - [dbu $halo] && [$box yMin] < [$macro yMax] + [dbu $halo]} {
+        set level 0
+      }
+    }
+    if {!$on_west || !$level} {
+      fail "port $name is not on the west edge level with a channel"
+    }
+  } elseif {[string match dac_* $name]} {
+    if {!$on_east || [microns [$box yMin]] < [lindex $dac_band 0] || [microns [$box yMax]] > [lindex $dac_band 1]} {
+      fail "port $name is not on the east edge between y = [join $dac_band { and }] um"
+    }
+  } elseif {[regexp {^(apb_|scan_|test_mode$|clk$|rst_n$)} $name]} {
+    if {!$on_south || [$box xMin] < $middle_edge} {
+      fail "port $name is not on the south edge east of the middle column"
+    }
+  } else {
+    fail "port $name has no side in the floorplan"
+  }
+}
+pass "$signal_pins signal pins checked for side and layer"
+
+# supply taps
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    fail "no block pin for $net_name"
+    continue
+  }
+  set taps {}
+  foreach box [pin_box $bterm] {
+    if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+      fail "a $net_name pin is on [[$box getTechLayer] getName]"
+    }
+    if {[$box yMax] <= [$core yMin]} {
+      lappend taps [format "south %.2f" [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] / $die_width}]]
+    } elseif {[$box xMax] <= [$core xMin] + [dbu 40]} {
+      lappend taps [format "west %.2f" [expr {[microns [expr {([$box yMin] + [$box yMax]) / 2}]] / $die_height}]]
+    } else {
+      lappend taps "elsewhere"
+    }
+  }
+  set taps [lsort $taps]
+  if {$taps ne [list "south 0.12" "south 0.38" "south 0.62" "west 0.25" "west 0.75"]} {
+    fail "$net_name taps are at {$taps}, not W/8, 3W/8 and 5W/8 south and H/4 and 3H/4 west"
+  }
+}
+pass "supply taps checked"
+
+# layers
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set name [$layer getName]
+  set grid_found [expr {[$block findTrackGrid $layer] ne "NULL"}]
+  if {$name in $block_layers && !$grid_found} {
+    fail "layer $name has no routing tracks"
+  } elseif {$name ni $block_layers && $grid_found} {
+    fail "layer $name has routing tracks, but the block uses Metal1 to TopMetal1 only"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [expr {[$box isVia] ? "" : [[$box getTechLayer] getName]}]
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layer [[$via getTopLayer] getName]
+      }
+      if {$layer ni $block_layers} {
+        fail "supply wire of [$net getName] on $layer"
+        break
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach box [pin_box $bterm] {
+    if {[[$box getTechLayer] getName] ni $block_layers} {
+      fail "pin [$bterm getName] on [[$box getTechLayer] getName]"
+    }
+  }
+}
+foreach script [glob [file join [file dirname [info script]] .. flow *.tcl]] {
+  set file [open $script]
+  set number 0
+  foreach line [split [read $file] \n] {
+    incr number
+    if {[regexp {^\s*[^#\s].*TopMetal2} $line]} {
+      fail "[file tail $script] line $number uses TopMetal2"
+    }
+  }
+  close $file
+}
+pass "layers checked, Metal1 to TopMetal1 only"
+
+# scan chains
+# repair buffers the chain nets, so each link is traced back through buffers to its driver.
+proc driver_of {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return "pin [$inst getName] [[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set chain_file [open $::env(CHECK_CHAINS)]
+set chains [dict create]
+set clocks [dict create]
+gets $chain_file
+while {[gets $chain_file line] >= 0} {
+  lassign [split $line \t] chain position clock name
+  dict lappend chains $chain $name
+  dict set clocks $chain $clock
+}
+close $chain_file
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    lappend scan_flops [$inst getName]
+  }
+}
+set listed {}
+dict for {chain members} $chains {
+  lappend listed {*}$members
+}
+if {[lsort $listed] ne [lsort $scan_flops] || [llength $listed] != [llength [lsort -unique $listed]]} {
+  fail "the chains list [llength $listed] flops, the design has [llength $scan_flops] scan flops"
+}
+set expected [list]
+for {set chain 0} {$chain <= $clk_chains} {incr chain} {
+  lappend expected $chain
+}
+if {[lsort -integer [dict keys $chains]] ne $expected} {
+  fail "chains [lsort -integer [dict keys $chains]] exist, not 0 to $clk_chains"
+} else {
+  set lengths {}
+  for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    lappend lengths [llength [dict get $chains $chain]]
+    if {[dict get $clocks $chain] ne "clk"} {
+      fail "chain $chain is clocked by [dict get $clocks $chain], not clk"
+    }
+  }
+  if {[dict get $clocks $clk_chains] ne "apb_pclk"} {
+    fail "chain $clk_chains is clocked by [dict get $clocks $clk_chains], not apb_pclk"
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  if {$spread > 1} {
+    fail "clk chains differ by $spread flops: $lengths"
+  }
+  set domain [dict create]
+  dict for {chain members} $chains {
+    foreach name $members {
+      dict set domain $name [dict get $clocks $chain]
+    }
+  }
+  dict for {chain members} $chains {
+    set previous "port scan_in\[$chain\]"
+    foreach name $members {
+      set inst [$block findInst $name]
+      if {[driver_of [[$inst findITerm SCD] getNet]] ne $previous} {
+        fail "chain $chain is broken at $name"
+        break
+      }
+      set previous "pin $name Q"
+    }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_out eq "NULL" || [driver_of [$scan_out getNet]] ne $previous} {
+      fail "chain $chain does not end on scan_out\[$chain\]"
+    }
+    set last [$block findInst [lindex $members end]]
+    set d_net [[$last findITerm D] getNet]
+    foreach iterm [$d_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]] || ([dict exists $domain [$driver getName]] \
+          && [dict get $domain [$driver getName]] ne [dict get $clocks $chain])} {
+        fail "chain $chain ends on [lindex $members end], which may be a synchronizer's first stage"
+      }
+    }
+    if {[llength [$d_net getBTerms]]} {
+      fail "chain $chain ends on [lindex $members end], which samples a port"
+    }
+  }
+  pass "[dict size $chains] chains checked, clk lengths $lengths, apb_pclk length [llength [dict get $chains $clk_chains]]"
+}
+
+if {[llength $failures]} {
+  puts "check_floorplan: [llength $failures] failures"
+  exit 1
+}
+puts "check_floorplan: all checks pass"
