@@ -13,7 +13,9 @@ set sram_masters {
   RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 
-set lef_files [list $cell_lib/lef/sg13g2_tech.lef $cell_lib/lef/sg13g2_stdcell.lef]
+# the sign-off command reads the OpenROAD platform's technology and cell views, so the flow uses the same
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set lef_files [list $platform_lef/sg13g2_tech.lef $platform_lef/sg13g2_stdcell.lef]
 foreach master $sram_masters {
   lappend lef_files $sram_lib/lef/$master.lef
 }
