@@ -10,4 +10,5 @@ set options {}
 if {!$::env(PICTURE_SUPPLY)} {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-save_image -width 1800 {*}$options $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1800}]
+save_image -width $width {*}$options $::env(PICTURE_PNG)

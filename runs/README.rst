@@ -27,3 +27,13 @@ standard-cell area in um2 without macros.
      - n/a
      - 835,422 (3 sources)
      - synth-trial.rst
+   * - place-trial
+     - e485015
+     - placement (2,430 x 1,620 um)
+     - +0.913
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 997,931
+     - place-trial.rst
