@@ -109,7 +109,7 @@ class jwg_bench;
   endtask
 
   // satellite stimulus
-  typedef enum {SAT_ZERO, SAT_RANDOM, SAT_FULL_SCALE, SAT_PATTERN, SAT_IMPULSE} sat_mode_t;
+  typedef enum {SAT_ZERO, SAT_RANDOM, SAT_FULL_SCALE, SAT_PATTERN, SAT_IMPULSE, SAT_MIXED} sat_mode_t;
   sat_mode_t sat_mode = SAT_RANDOM;
   int sat_gap_one_in = 0;
   longint sat_origin = 0;
@@ -136,6 +136,12 @@ class jwg_bench;
       SAT_IMPULSE: begin
         pins.sat_tvalid = 1'b1;
         pins.sat_tdata = (cycle == sat_origin) ? impulse_value : 32'h0;
+      end
+      SAT_MIXED: begin
+        logic [31:0] word = next_random();
+        pins.sat_tvalid = 1'b1;
+        pins.sat_tdata[15:0] = 16'($signed(word[15:0]) >>> random_below(10));
+        pins.sat_tdata[31:16] = 16'($signed(word[31:16]) >>> random_below(10));
       end
     endcase
   endfunction
@@ -274,23 +280,26 @@ class jwg_bench;
     if (mask != 0) shadow[word] = (shadow_value(word) & ~mask) | (data & mask);
   endfunction
 
-  function void forget_configuration();
+  // Entries are collected first and deleted afterwards, because Verilator's next() ends the walk
+  // once the current entry has been deleted.
+  function void forget_shadow(bit tables);
     logic [15:0] addr;
+    logic [15:0] stale[$];
     if (shadow.first(addr)) begin
       do begin
-        if (!is_table(addr)) shadow.delete(addr);
+        if (is_table(addr) == tables) stale.push_back(addr);
       end while (shadow.next(addr));
     end
+    foreach (stale[n]) shadow.delete(stale[n]);
+  endfunction
+
+  function void forget_configuration();
+    forget_shadow(1'b0);
   endfunction
 
   function void forget_tables();
-    logic [15:0] addr;
     model.tables_lost();
-    if (shadow.first(addr)) begin
-      do begin
-        if (is_table(addr)) shadow.delete(addr);
-      end while (shadow.next(addr));
-    end
+    forget_shadow(1'b1);
   endfunction
 
   task write_expect(logic [15:0] addr, logic [31:0] data, bit expect_error,
@@ -464,6 +473,15 @@ class jwg_bench;
             $sformatf("source %0d STATUS %08h, model armed %0b running %0b", k, source_status,
                       model.source_armed(k), model.source_running(k)));
     end
+  endtask
+
+  task check_unit_registers();
+    for (int k = 0; k < num_sources; k++)
+      for (logic [11:0] offset = SRC_MODE; offset <= SRC_WAYPOINT_START; offset += 4)
+        read_check_shadow(source_reg(k, offset), 1'b1);
+    for (logic [15:0] addr = NOISE_SEED_A_ADDR; addr <= NOISE_COEF_B23_ADDR; addr += 4)
+      read_check_shadow(addr, 1'b1);
+    read_check_shadow(SCALE_ADDR);
   endtask
 
   task check_configuration_cleared();
@@ -692,6 +710,7 @@ class jwg_bench;
     for (int k = 0; k < num_sources; k++) write_source_config(k, configs[k]);
     write_noise_config(noise);
     write_ok(SCALE_ADDR, 32'h0C0);
+    check_unit_registers();
     arm_noise();
     for (int k = 0; k < num_sources; k++) arm_source(k);
     clk_wait(100);
@@ -828,7 +847,7 @@ class jwg_bench;
     read_check(STATUS_ADDR, 32'h0000_0004);
   endtask
 
-  // two tones, one with random chips, for the reset runs
+  // two tones, one with random chips, and the noise unit for the reset runs
   task start_traffic(bit load_tables);
     source_config_t c = tone_config(32'h0246_8ACE);
     longint e;
@@ -845,6 +864,7 @@ class jwg_bench;
     c.chip_rate = 32'h1000_0000;
     write_source_config(1, c);
     write_ok(SCALE_ADDR, 32'h0E0);
+    arm_noise();
     arm_source(0);
     arm_source(1);
     epoch_after_arming(e);
@@ -1089,6 +1109,8 @@ class jwg_bench;
       endcase
     end
 
+    check_unit_registers();
+
     // keep the start inside what was written
     for (int k = 0; k < num_sources; k++) begin
       write_ok(source_reg(k, SRC_WAYPOINT_START), random_below(16));
@@ -1182,6 +1204,37 @@ class jwg_bench;
       read_check(read_addr, 32'h7654_3210);
     end
     check_configuration_cleared();
+
+    // the same across a noise register access, each followed at once by a noise register write
+    for (int offset = 0; offset < 80; offset++) begin
+      bit write = offset >= 40;
+      int attempts;
+      logic [31:0] value = 32'h5A00_0000 + offset;
+      logic [31:0] first_value = 32'h0123_0000 + offset;
+      write_ok(NOISE_COEF_B01_ADDR, 32'h0ABC_0DEF);
+      fork
+        apb_transfer(write, NOISE_COEF_B01_ADDR, value, 4'hF, result);
+        begin
+          clk_wait(offset % 40);
+          core_reset(16);
+        end
+      join
+      check(result.done, $sformatf("noise %s with a reset at offset %0d abandoned", write ? "write" : "read", offset % 40));
+      if (!write && result.error)
+        check(result.rdata == 32'h0, $sformatf("noise read at offset %0d: PSLVERR with data %08h", offset % 40, result.rdata));
+      else if (!write)
+        check(result.rdata == 32'h0ABC_0DEF, $sformatf("noise read at offset %0d: OKAY with data %08h", offset % 40, result.rdata));
+      attempts = 0;
+      do begin
+        apb_transfer(1'b1, NOISE_SEED_B_ADDR, first_value + attempts, 4'hF, result, 1'b1);
+        attempts++;
+      end while (result.done && result.error && attempts < 20);
+      check(result.done && !result.error, $sformatf("noise write still refused %0d transfers after the reset", attempts));
+      if (result.done && !result.error) note_write(NOISE_SEED_B_ADDR, first_value + attempts - 1, 4'hF);
+      read_check_shadow(NOISE_SEED_B_ADDR);
+      clk_wait(8);
+      for (logic [15:0] addr = NOISE_SEED_A_ADDR; addr <= NOISE_COEF_B23_ADDR; addr += 4) read_check_shadow(addr);
+    end
   endtask
 
   task run_epoch();
@@ -1194,10 +1247,9 @@ class jwg_bench;
     int code_starts[3] = '{0, 31, 4095};
     int nonzero = 0;
     longint e;
+    logic [11:0] scales[$] = '{12'h0FF, 12'h1B7, 12'h0AB, 12'h2DD, 12'h155, 12'h7FF, 12'h0E9};
     sat_mode = SAT_ZERO;
-    load_sine_table(0);
-    load_sine_table(1);
-    load_sine_table(2);
+    for (int k = 0; k < num_sources; k++) load_sine_table(k);
 
     // an idle armed source starts at the epoch, seen against the reference
     run_reference_source("tone start", 0, tone_config(32'h0000_0000), 64, e);
@@ -1234,6 +1286,20 @@ class jwg_bench;
     c.chip_rate = TOP_CHIP_RATE;
     run_reference_source("Gold PRN 1", 0, c, 1200, e);
     stop_everything();
+
+    // chip rates below the top rate and above it (clamped), on every source
+    for (int k = 0; k < num_sources; k++) begin
+      c = tone_config(32'h0200_0000, 32'h1000_0000);
+      c.mode = CHIPS_RANDOM;
+      c.lfsr_seed = 32'hB5AD_4ECE + k;
+      c.chip_rate = 32'h0900_0000;
+      c.chip_phase = 32'hF800_0000;
+      run_reference_source($sformatf("source %0d chip rate below the top rate", k), k, c, 400, e);
+      stop_everything();
+      c.chip_rate = 32'hC000_0001;
+      run_reference_source($sformatf("source %0d chip rate clamped to the top rate", k), k, c, 400, e);
+      stop_everything();
+    end
 
     // memory codes from chip 0, 31 and 4095
     load_code_words(2, 0, 8);
@@ -1320,6 +1386,32 @@ class jwg_bench;
       end
     end
     check(nonzero > 1000, $sformatf("noise reached the output in only %0d of %0d cycles", nonzero, first.size()));
+
+    // every source on a satellite of mixed amplitude, under scales with several bits set
+    sat_mode = SAT_MIXED;
+    for (int k = 0; k < num_sources; k++) begin
+      c = tone_config(32'h0131_0000 * (k + 3), 32'h2000_0000 * k);
+      c.mode = CHIPS_RANDOM;
+      c.lfsr_seed = 32'h0F1E_2D3C + k;
+      c.chip_rate = 32'h0200_0000 << k;
+      c.waypoint_start = 32'd150;
+      load_waypoints(k, 150, '{waypoint(16'hFFFF, 9'(k), 32'd61), waypoint(16'h2000, 9'd5, 32'd43),
+                               waypoint(16'h0400, 9'd0, 32'd29), waypoint(16'h9000, 9'(2 * k + 1), 32'd37, 1'b0, 1'b1)});
+      write_source_config(k, c);
+      arm_source(k);
+    end
+    epoch_after_arming(e);
+    foreach (scales[n]) begin
+      write_ok(SCALE_ADDR, 32'(scales[n]));
+      clk_wait(40);
+      pulse_epoch(e);
+      clk_wait(400);
+    end
+    stop_everything();
+    write_ok(SCALE_ADDR, 32'(UNITY_SCALE));
+    clk_wait(40);
+    pulse_epoch(e);
+    sat_mode = SAT_ZERO;
   endtask
 
   task run_access();
@@ -1333,7 +1425,7 @@ class jwg_bench;
     longint e;
     longint e_stop;
     sat_mode = SAT_ZERO;
-    for (int k = 0; k < 3; k++) load_sine_table(k);
+    for (int k = 0; k < num_sources; k++) load_sine_table(k);
     load_waypoints(1, 0, '{waypoint(16'h3000, 9'd2, 32'd1, 1'b1)});
     load_waypoints(2, 0, '{waypoint(16'h2800, 9'd9, 32'd5, 1'b1)});
 
@@ -1358,6 +1450,22 @@ class jwg_bench;
     write_ok(source_reg(2, SRC_MODE), 32'hFFFF_FFFF);
     read_check(source_reg(2, SRC_MODE), 32'h0000_0137);
     write_ok(source_reg(2, SRC_MODE), 32'h0);
+
+    // every configuration register of every unit, written whole and by strobes, then read back
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < num_sources; k++)
+        for (logic [11:0] offset = SRC_MODE; offset <= SRC_WAYPOINT_START; offset += 4)
+          write_ok(source_reg(k, offset), pattern_word(64'h100 * (k + 1) + offset + pass),
+                   pass ? 4'(offset >> 2) : 4'hF, 1'b1);
+      for (logic [15:0] addr = NOISE_SEED_A_ADDR; addr <= NOISE_COEF_B23_ADDR; addr += 4)
+        write_ok(addr, pattern_word(64'(addr) + pass), pass ? 4'(addr >> 2) : 4'hF, 1'b1);
+      write_ok(SCALE_ADDR, pattern_word(pass), pass ? 4'b0010 : 4'hF);
+      check_unit_registers();
+    end
+    for (int k = 0; k < num_sources; k++) write_source_config(k, '{default: 32'h0});
+    write_noise_config('{default: '0});
+    write_ok(SCALE_ADDR, 32'(UNITY_SCALE));
+    check_unit_registers();
 
     // stop and arm together: stop wins
     write_ok(source_reg(2, SRC_CTRL), 32'h3);
@@ -1415,12 +1523,45 @@ class jwg_bench;
 
     // dwell 1 keeps the waypoint table busy, so a read there ends in PSLVERR after its wait
     c.waypoint_start = 32'd100;
-    write_source_config(0, c);
-    arm_source(0);
+    for (int k = 0; k < num_sources; k++) begin
+      if (k != 0) load_waypoints(k, 100, '{waypoint(16'h1234, 9'd5, 32'd1), waypoint(16'h4321, 9'd6, 32'd1, 1'b0, 1'b1)});
+      write_source_config(k, c);
+      arm_source(k);
+    end
     epoch_after_arming(e);
     clk_wait(30);
-    read_expect(waypoint_addr(0, 100, 1'b0), 1'b1, data);
-    read_expect(waypoint_addr(0, 101, 1'b1), 1'b1, data);
+    for (int k = 0; k < num_sources; k++) begin
+      read_expect(waypoint_addr(k, 100, 1'b0), 1'b1, data);
+      read_expect(waypoint_addr(k, 101, 1'b1), 1'b1, data);
+      read_expect(waypoint_addr(k, 200, 1'b0), 1'b1, data);
+    end
+    stop_everything();
+
+    // with dwells of 2 or more the sequencer leaves free cycles, so every read returns its word
+    c.waypoint_start = 32'd110;
+    for (int k = 0; k < num_sources; k++) begin
+      load_waypoints(k, 110, '{waypoint(16'h1111 * (k + 1), 9'd3, 32'd2), waypoint(16'h2222, 9'd4, 32'd3),
+                               waypoint(16'h0FF0, 9'd1, 32'd2), waypoint(16'h5A5A, 9'd7, 32'd2, 1'b0, 1'b1)});
+      for (int i = 120; i < 128; i++) begin
+        write_ok(waypoint_addr(k, i, 1'b0), pattern_word(64'h1000 * (k + 1) + i), 4'hF, 1'b1);
+        write_ok(waypoint_addr(k, i, 1'b1), ~pattern_word(64'h1000 * (k + 1) + i));
+      end
+      write_source_config(k, c);
+      arm_source(k);
+    end
+    epoch_after_arming(e);
+    clk_wait(30);
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < num_sources; k++) begin
+        for (int i = 110; i < 114; i++) begin
+          read_check_shadow(waypoint_addr(k, i, 1'b0));
+          read_check_shadow(waypoint_addr(k, i, 1'b1), 1'b1);
+        end
+        for (int i = 120; i < 128; i++) begin
+          read_check_shadow(waypoint_addr(k, i, 1'b1), 1'b1);
+          read_check_shadow(waypoint_addr(k, i, 1'b0));
+        end
+      end
     stop_everything();
 
     // code memory writes refused only for a code that an active memory-mode source uses
@@ -1466,24 +1607,38 @@ class jwg_bench;
     sat_mode = SAT_ZERO;
     clk_wait(40);
 
-    // chirp steps where the exact sum passes the stop value
-    chirp = tone_config(32'h7FFF_F000);
-    chirp.mode = MODE_CHIRP;
-    chirp.chirp_rate = 32'h0000_0800;
-    chirp.freq_stop = 32'h7FFF_FFFF;
-    run_reference_source("chirp passing by signed overflow", 1, chirp, 200, e);
-    stop_everything();
-    chirp = tone_config(32'h8000_1000);
-    chirp.mode = MODE_CHIRP;
-    chirp.chirp_rate = 32'hFFFF_F800;
-    chirp.freq_stop = 32'h8000_0000;
-    run_reference_source("chirp reaching the stop value, then below it", 1, chirp, 200, e);
-    stop_everything();
-    chirp = tone_config(32'h4000_0000);
-    chirp.mode = MODE_CHIRP;
-    chirp.freq_stop = 32'h8000_0000;
-    run_reference_source("chirp with rate zero", 1, chirp, 100, e);
-    stop_everything();
+    // chirp steps where the exact sum passes the stop value, on every source
+    for (int k = 0; k < num_sources; k++) begin
+      chirp = tone_config(32'h7FFF_F000);
+      chirp.mode = MODE_CHIRP;
+      chirp.chirp_rate = 32'h0000_0800;
+      chirp.freq_stop = 32'h7FFF_FFFF;
+      run_reference_source($sformatf("source %0d chirp passing by signed overflow", k), k, chirp, 200, e);
+      stop_everything();
+      chirp = tone_config(32'h8000_1000);
+      chirp.mode = MODE_CHIRP;
+      chirp.chirp_rate = 32'hFFFF_F800;
+      chirp.freq_stop = 32'h8000_0000;
+      run_reference_source($sformatf("source %0d chirp reaching the stop value, then below it", k), k, chirp, 200, e);
+      stop_everything();
+      chirp = tone_config(32'h0400_0000, 32'h6000_0000);
+      chirp.mode = MODE_CHIRP;
+      chirp.chirp_rate = 32'hFFF0_0000;
+      chirp.freq_stop = 32'h0100_0000;
+      run_reference_source($sformatf("source %0d falling chirp stopping above zero", k), k, chirp, 200, e);
+      stop_everything();
+      chirp = tone_config(32'h0080_0000);
+      chirp.mode = MODE_CHIRP;
+      chirp.chirp_rate = 32'hFFF8_0000;
+      chirp.freq_stop = 32'hFF00_0000;
+      run_reference_source($sformatf("source %0d falling chirp stopping below zero", k), k, chirp, 200, e);
+      stop_everything();
+      chirp = tone_config(32'h4000_0000);
+      chirp.mode = MODE_CHIRP;
+      chirp.freq_stop = 32'h8000_0000;
+      run_reference_source($sformatf("source %0d chirp with rate zero", k), k, chirp, 100, e);
+      stop_everything();
+    end
   endtask
 
   // memory codes at the top rate with code memory reads back to back, repeated with other APB timing
