@@ -18,7 +18,7 @@ include flow/flow.mk
 .PHONY: bench early check-floorplan ci signoff clean
 
 bench:
-	signoff run signoff/jwg.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/jwg.toml --only lock,design,bench,coverage,mutants -j 8
 
 clean:
 	rm -rf $(BUILD) build/signoff
@@ -41,7 +41,7 @@ ci:
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-bench:
-	signoff run signoff/jwg.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/jwg.toml --only lock,design,bench,coverage,mutants -j 8
 
 ci-flow: place
 
