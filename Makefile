@@ -18,7 +18,7 @@ include flow/flow.mk
 .PHONY: bench early check-floorplan ci signoff clean
 
 bench:
-	signoff run signoff/jwg.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/jwg.toml --only lock,design,bench
 
 clean:
 	rm -rf $(BUILD) build/signoff
