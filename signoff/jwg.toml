@@ -2,10 +2,18 @@ include = "signoff/jwg.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/jwg"
+
 [files]
-synth = "build/jwg/synth/jwg.synth.v"
-def = "build/jwg/final/jwg.final.def"
-gds = "build/jwg/final/jwg.final.gds"
+synth = "$build/synth/jwg.synth.v"
+def = "$build/final/jwg.final.def"
+gds = "$build/final/jwg.final.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the specification ignores the APB protection bits"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
