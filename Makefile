@@ -14,6 +14,7 @@ NUM_SOURCES ?= 3
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include tools/xcheck.mk
 
 .PHONY: bench early check-floorplan ci signoff clean
 
@@ -25,12 +26,13 @@ clean:
 
 # continuous integration
 CI_LOG := $(BUILD)/ci
-CI_STEPS := bench flow equiv early floorplan
+CI_STEPS := bench xcheck flow equiv early floorplan
 
 ci:
 	@mkdir -p $(CI_LOG)
 	@rm -f $(CI_LOG)/*.result
 	-@$(MAKE) --no-print-directory ci-bench > $(CI_LOG)/bench.log 2>&1; echo $$? > $(CI_LOG)/bench.result
+	-@$(MAKE) --no-print-directory xcheck > $(CI_LOG)/xcheck.log 2>&1; echo $$? > $(CI_LOG)/xcheck.result
 	-@$(MAKE) --no-print-directory ci-flow > $(CI_LOG)/flow.log 2>&1; echo $$? > $(CI_LOG)/flow.result
 	-@$(MAKE) --no-print-directory equiv > $(CI_LOG)/equiv.log 2>&1; echo $$? > $(CI_LOG)/equiv.result
 	-@$(MAKE) --no-print-directory early > $(CI_LOG)/early.log 2>&1; echo $$? > $(CI_LOG)/early.result
