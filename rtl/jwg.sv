@@ -199,6 +199,7 @@ module jwg #(
   // code memory links
   logic [NUM_SOURCES-1:0] source_armed;
   logic [NUM_SOURCES-1:0] source_running;
+  logic [NUM_SOURCES-1:0] source_draining;
   logic [NUM_SOURCES-1:0] code_request_valid;
   logic [8:0]             code_request_addr [NUM_SOURCES];
   logic [NUM_SOURCES-1:0] code_lock_valid;
@@ -257,6 +258,7 @@ module jwg #(
       .delay_fail         (macro_fail[3 * k + 2]),
       .armed              (source_armed[k]),
       .running            (source_running[k]),
+      .draining           (source_draining[k]),
       .source_valid       (source_valid[k]),
       .source_i           (source_i[k]),
       .source_q           (source_q[k])
@@ -343,6 +345,7 @@ module jwg #(
     .sat_gap_set    (sat_gap_set),
     .source_armed   (source_armed),
     .source_running (source_running),
+    .source_draining (source_draining),
     .noise_armed    (noise_armed),
     .noise_running  (noise_running),
     .bist_running   (bist_running),

@@ -17,6 +17,7 @@ module jwg_global_regs #(
   input  logic                   sat_gap_set,
   input  logic [NUM_SOURCES-1:0] source_armed,
   input  logic [NUM_SOURCES-1:0] source_running,
+  input  logic [NUM_SOURCES-1:0] source_draining,
   input  logic                   noise_armed,
   input  logic                   noise_running,
   input  logic                   bist_running,
@@ -51,7 +52,8 @@ module jwg_global_regs #(
   assign write_status = req_valid & req_write & (word == WORD_STATUS);
   assign write_scale = req_valid & req_write & (word == WORD_SCALE);
   assign start_request = write_ctrl & req_strb[0] & req_wdata[0];
-  assign bist_busy = bist_running | noise_armed | noise_running | (|source_armed) | (|source_running);
+  // a draining source still reads its delay line, so BIST waits for the drain to end
+  assign bist_busy = bist_running | noise_armed | noise_running | (|source_armed) | (|source_running) | (|source_draining);
 
   // status word
   logic [31:0] status;

@@ -40,6 +40,7 @@ module jwg_source #(
   output logic        delay_fail,
   output logic        armed,
   output logic        running,
+  output logic        draining,
   output logic        source_valid,
   output logic [15:0] source_i,
   output logic [15:0] source_q
@@ -226,6 +227,7 @@ module jwg_source #(
 
   assign armed = armed_q;
   assign running = running_q;
+  assign draining = drain_count != '0;
 
   // configuration registers
   always_ff @(posedge clk or negedge core_rst_n) begin
