@@ -4,6 +4,8 @@ Design review
 
 The plan was reviewed twice before design work by reviewers who had only the requirements and the
 plan. Every finding below held for the plan, the plan was corrected, and the table keeps the result.
+A name such as ``+test=epoch`` is a run of the testbench. The last column names the test or run for
+each finding and makes no claim that it has passed.
 
 .. list-table::
    :header-rows: 1
@@ -13,28 +15,28 @@ plan. Every finding below held for the plan, the plan was corrected, and the tab
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
    * - 1.1
      - The stage table had seven registers from pin to pin, so a satellite sample on the pins in
        cycle k reached the DAC in cycle k+7, against at most 6.
      - serious
      - Six registers. The satellite and every source are reduced in one carry-save stage with one
        carry-propagate add, and latency is counted from input cycle to output cycle.
-     - The workload run, which checks a latency of 6 and reports it against the sign-off goal.
+     - ``+test=workload``, which measures the latency and reports it against the sign-off goal of 6.
    * - 1.2
      - A stopped source's last sample stayed in the sum. The gain register kept its value (32766
        at full gain) and the DAC saturated. A BIST start and a stopped noise unit did the same.
      - serious
      - A valid flag travels with the samples and the summer adds zero without it. The clock stays
        on while the source drains, and a stopped noise unit gives zero.
-     - The stop runs. A source is stopped in mid-traffic and BIST started, and the output must
-       equal the model's satellite alone after the drain.
+     - ``+test=stop``. Sources are stopped in mid-traffic and BIST started, and the output must
+       equal the satellite alone after the drain.
    * - 1.3
      - An armed source never saw the epoch, because its clock gate was enabled only while it ran
        or had an access pending. It stayed armed or started one sample late.
      - serious
      - The gate is enabled while the unit is armed, running or draining, or has an access pending.
-     - The epoch runs, on the start cycle and on two equally configured sources.
+     - ``+test=epoch``, on the start cycle and on two identically configured sources.
    * - 1.4
      - A core reset during an APB read returned zero with OKAY. The acknowledge reached the APB
        side one edge before the reset flag, and the reset had cleared the read data.
@@ -42,22 +44,22 @@ plan. Every finding below held for the plan, the plan was corrected, and the tab
      - Every transfer completes with PSLVERR and zero while the bridge sees the core reset. The
        core's response registers have no reset, so a transfer acknowledged first keeps its data.
        The view of the reset was made synchronous by 2.3.
-     - The reset runs, with a core reset in each cycle of a read and a write.
+     - ``+test=reset_sweep``, with a core reset in each of 40 cycles of a read and of a write.
    * - 1.5
      - At five sources the code reader was too slow. An APB access took a source's slot, so a
        source waited 2 x 5 + 2 = 12 cycles against an 11-cycle chip at 10.23 Mcps.
      - serious
      - Each source holds the word in use and the next, which gives 32 chips of slack. An APB access
        pauses the rotation for one cycle and takes no slot.
-     - The access runs, with memory codes at the top chip rate on every source and back-to-back
-       code memory accesses.
+     - ``+test=codemem``, with memory codes at the top chip rate on every source and back-to-back
+       code memory reads.
    * - 1.6
      - The first code word was not loaded at the epoch, and the rotation's phase differed between
        chips. With a start phase of 31 the word for chip 31 was never read.
      - serious
      - An armed source loads both words before the epoch and sets CODE_READY. Software arms at
        least 64 cycles ahead.
-     - The epoch runs, with memory-code starts at chip phase 0 and 31.
+     - ``+test=epoch``, with memory codes started from chips 0, 31 and 4095.
    * - 1.7
      - Writes to a running source crossed the asynchronous bridge and landed in a different cycle
        in each chip (3.06 degrees of phase for a 1 MHz step). Table accesses that postponed a step
@@ -66,21 +68,22 @@ plan. Every finding below held for the plan, the plan was corrected, and the tab
      - Configuration writes to an armed or running unit are refused. Sine accesses are refused while
        the source runs, and a waypoint read takes a free cycle or is refused after 16 cycles. A code
        memory access pauses the reader for one cycle. Extended by 2.1.
-     - The access runs. Two runs that differ only in APB timing must give the same DAC stream.
+     - ``+test=access`` for the refusals, and ``+test=codemem``, whose two passes differ only in
+       APB timing and must give the same DAC stream.
    * - 1.8
      - The noise streams did not restart at the epoch, so each antenna element saw a different part
        of the sequence.
      - serious
      - The noise unit is armed like a source, and the epoch reloads its seeds and clears its filters.
-     - The epoch runs, with two epochs on the same seeds.
+     - ``+test=epoch``, with the noise repeated exactly by a second epoch on the same seeds.
    * - 1.9
      - BIST accessed the macros in the cycle before or after a ``*_BIST_EN`` change, which the
        macros forbid. A table access during BIST was lost with OKAY or broke the March sequence.
      - serious
      - BIST starts only while no unit is armed or running. The collars hold ``*_MEN`` and
        ``*_BIST_MEN`` low around each change, and table accesses during BIST are refused.
-     - The wrappers' assertions, the BIST run on the RTL and on the final netlist, and the access
-       runs.
+     - The wrappers' assertions, ``+test=bist`` on the RTL and on the final netlist (not yet
+       built), and ``+test=access``.
    * - 1.10
      - The west column could not hold its logic. Its macros and halos leave about 400,000 um2, which
        holds 212,000 um2 of cells at 53%, and its registers alone were 3,256 scan flip-flops or
@@ -89,21 +92,23 @@ plan. Every finding below held for the plan, the plan was corrected, and the tab
      - Regions are balanced from the first synthesis, each at 50 to 60%. The noise unit moved to the
        south-east and the pulse gates to the middle column. The BIST collars carry two background
        bits instead of data buses.
-     - The floorplan check in CI, on the placed design's utilization per region.
+     - The floorplan check in CI, on the placed design's utilization per region. place-trial
+       records 49.1%, 52.0% and 44.6% before the tree.
    * - 1.11
      - An outline sized from the synthesized area misses 53%. Scan adds 14.5 um2 a flip-flop (about
        94,000 um2), and the tree and repair add 8 to 24%, giving 65 to 75% on the layout.
      - serious
      - The outline is recomputed at RTL freeze from the first routed design's cell area, and room
        that the macro rows need beyond it becomes halo.
-     - The freeze record in runs/, and the utilization check on the final layout.
+     - The freeze record among the run records, and the utilization check on the final layout.
+       Neither exists yet.
    * - 1.12
      - With the macros clocked 0.5 ns early, skew over all sinks reached 0.62 to 1.1 ns against
        0.6 ns.
      - moderate
      - Macros are at most 0.25 ns early, skew and insertion are measured over every sink, and delay
        cells close the rest of the input hold.
-     - The project's skew and insertion script on the routed design.
+     - The project's skew and insertion script on the routed design, not yet run.
    * - 1.13
      - The guard after an APB reset read an acknowledge synchronizer that the same reset had
        cleared. A code read of 13 cycles outlasted the 9.4-cycle reset, and the next transfer took
@@ -111,13 +116,14 @@ plan. Every finding below held for the plan, the plan was corrected, and the tab
      - moderate
      - Core accesses end within 24 clk cycles, and ``apb_presetn`` lasts at least 16 apb_pclk
        cycles, which covers the access and both synchronizers.
-     - The reset runs, with an APB reset at its minimum length in each cycle of the slowest access.
+     - ``+test=reset_apb``, with an APB reset at its minimum length in each cycle of the slowest
+       access.
    * - 1.14
      - An APB reset just after a request cleared the held address and data while the core sampled
        them.
      - moderate
      - The held address, write data, strobes and write flag have no reset.
-     - The reset runs, as for 1.13, checking the written table word.
+     - ``+test=reset_apb``, with an APB reset in each cycle of a table write.
    * - 1.15
      - The middle column (690 um) was narrower than a delay line and its halos (725.5 um), and a
        smaller measured area would have shrunk the outline below what the macro rows need.
@@ -130,7 +136,7 @@ plan. Every finding below held for the plan, the plan was corrected, and the tab
      - minor
      - The specification gives the first accepted sample and the first valid output cycle. 2.2 moved
        both by one cycle.
-     - The reset runs, on the first valid output cycle.
+     - ``+test=reset_core``, on the first valid output cycle.
    * - 1.17
      - The plan claimed negative setup for every macro input, but the enables have 0.3 to 1.0 ns
        of positive setup at the slow corner.
@@ -144,7 +150,7 @@ plan. Every finding below held for the plan, the plan was corrected, and the tab
      - serious
      - From arming until the stop, writes to the source's sine and waypoint tables and to a memory
        code in use are refused with PSLVERR. Scale and stop writes are held until the next epoch.
-     - The access runs.
+     - ``+test=access``.
    * - 2.2
      - Asynchronous assertion of the core reset could clear address, enable or clock-gate controls
        inside the macros' setup and hold windows and corrupt table contents that must survive.
@@ -152,18 +158,62 @@ plan. Every finding below held for the plan, the plan was corrected, and the tab
      - Both edges of the core reset are synchronized to clk by three flip-flops, and the macro and
        clock-gate enables drop one cycle before the registers clear. The first accepted satellite
        sample moves from the third to the fourth edge at which ``rst_n`` is sampled high.
-     - The reset runs (tables intact after a core reset in mid-traffic), and static timing on the
-       reset's recovery and removal.
+     - ``+test=reset_core`` (tables intact after a core reset in mid-traffic), and static timing on
+       the reset's recovery and removal. place-trial timed recovery at placement only.
    * - 2.3
      - The core reset reached the APB logic unsynchronized at assertion, so ``apb_pready`` and
        ``apb_pslverr`` could change inside their setup window.
      - serious
      - Both edges are synchronized into apb_pclk by two flip-flops before the bridge uses them. The
        core-side response registers have no reset.
-     - The reset runs (a core reset in each cycle of a transfer), and the crossing check.
+     - ``+test=reset_sweep`` (a core reset in each cycle of a transfer), and the sign-off crossing
+       check.
    * - 2.4
      - The chirp's stop test was undefined for signed frequencies and failed at the band edge.
      - moderate
      - Start, stop, rate and frequency are signed. The test is made in the direction of the rate's
        sign on the exact sum, so a signed overflow of the 32-bit add counts as passing the stop.
-     - The chirp cases of the access runs, and the model's own checks.
+     - The chirp cases of ``+test=access``, and the model's own checks.
+
+Later findings
+==============
+
+Work after the review found the following faults. The last column names the run or record that
+found each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 3.1
+     - At three sources the placed cells (998,000 um2) filled 62.6% of the free rows in the first
+       outline of 2,250 x 1,500 um, before any clock tree.
+     - serious
+     - The outline was widened at 1.5:1 to 2,430 x 1,620 um, where the same cells take 48.6%. It is
+       recomputed again at RTL freeze.
+     - place-trial
+   * - 3.2
+     - A waypoint entry with both last and loop set was held as a last entry, so the sequencer never
+       returned to WAYPOINT_START, against the rule that loop takes precedence over last.
+     - serious
+     - Fixed in the waypoint sequencer, which now returns to WAYPOINT_START after such an entry.
+     - ``+test=epoch`` (loop over last) and ``+test=reset_random +seed=7``
+   * - 3.3
+     - The assertions in the wrappers and the waypoint sequencer fired on the random state before
+       the first core reset.
+     - minor
+     - The assertions are judged only after the core reset has acted.
+     - Testbench runs, which start from a random state
+   * - 3.4
+     - The testbench indexed its captures of the source output one cycle off, so correct samples
+       were reported one sample early. The design and the model agreed on y(t) at pin cycle
+       e + t + 20.
+     - moderate
+     - Fixed in the testbench, which now records the first cycle of each capture. The design was
+       not changed.
+     - ``+test=epoch``, against the single-source reference

@@ -36,7 +36,7 @@ Ports
      - in
      - 1
      - asynchronous
-     -
+     - 8.5 ns to the synchronizers
      - south
      - core reset, active low
    * - ``sat_tvalid``
@@ -85,7 +85,7 @@ Ports
      - in
      - 1
      - asynchronous
-     - input 8 ns
+     - 8.5 ns to the synchronizers
      - south
      - APB reset, active low
    * - ``apb_paddr``
@@ -238,13 +238,16 @@ outcome of transfers are specified, never their length.
    * - OKAY
      - ``apb_pslverr`` low. A write has taken effect, a read returns the addressed data.
    * - PSLVERR
-     - ``apb_pslverr`` high. The transfer had no effect, and ``apb_prdata`` is zero.
+     - ``apb_pslverr`` high. The transfer had no effect, and ``apb_prdata`` is zero. The one
+       exception is a write cut short by a core reset (section Resets).
 
 ``apb_prdata`` is zero in every cycle except the completing cycle of a read with OKAY. Writes honour
-``apb_pstrb`` byte by byte in registers and in tables. Reads ignore it, and ``apb_pprot`` is ignored.
-A refusal applies to a write whatever its strobes. An address that no register or table occupies,
-and every address of a source k >= ``NUM_SOURCES``, completes with PSLVERR. A write to a read-only
-register completes with PSLVERR, and a read of a write-only register returns zero with OKAY. Unused
+``apb_pstrb`` byte by byte in registers and in tables. Reads ignore it, and ``apb_pprot`` is ignored. A
+refusal applies to a write whatever its strobes, including a write with every strobe low. The command
+bits of a CTRL register count only under ``apb_pstrb[0]``, so a CTRL write with that strobe low carries
+no command. An address that no register or table occupies, and every address of a source k >=
+``NUM_SOURCES``, completes with PSLVERR. A write to a read-only register completes with PSLVERR, and a
+read of a write-only register (CTRL, NOISE_CTRL and every source CTRL) returns zero with OKAY. Unused
 bits of a register read as zero.
 
 Register map
@@ -267,6 +270,10 @@ Register map
    * - 0x1000 * (k+1) + 0x800 to 0xFFF
      - waypoint table of source k, entry i at 0x800 + 8i (low word) and 0x804 + 8i (high word)
 
+At ``NUM_SOURCES`` = 3 the sources occupy 0x1000, 0x2000 and 0x3000. Every address from 0x4000 up,
+and every address from 0x0030 to 0x07FF, completes with PSLVERR. Inside a source window the
+addresses 0x040 to 0x3FF are unmapped as well.
+
 Global registers
 ----------------
 
@@ -282,8 +289,8 @@ Global registers
    * - 0x000
      - ID
      - RO
-     - 0x4A57_0N01
-     - N = ``NUM_SOURCES`` in [11:8]
+     - 0x4A57_0301
+     - [11:8] ``NUM_SOURCES``, the rest fixed
    * - 0x004
      - CTRL
      - WO
@@ -298,8 +305,7 @@ Global registers
      - BIST_FAIL
      - RO
      - 0
-     - bit i set when macro i failed. Sine table of source k is 3k, waypoint table 3k+1, delay line
-       3k+2, code memory 3 * ``NUM_SOURCES``
+     - bit i set when macro i failed, numbered as below
    * - 0x010
      - SCALE
      - RW
@@ -341,6 +347,26 @@ Global registers
      - 0
      - [11:0] h2, [27:16] h3 of stream B
 
+Macro i of BIST_FAIL is the sine table of source k for i = 3k, its waypoint table for 3k+1 and its
+delay line for 3k+2. The code memory is macro 3 * ``NUM_SOURCES``. At three sources the ten bits are:
+
+.. list-table:: BIST_FAIL bits at three sources
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bit
+     - Macro
+   * - 0, 3, 6
+     - sine table of source 0, 1, 2
+   * - 1, 4, 7
+     - waypoint table of source 0, 1, 2
+   * - 2, 5, 8
+     - delay line of source 0, 1, 2
+   * - 9
+     - code memory
+   * - 31:10
+     - read as zero
+
 A write to STATUS completes with OKAY. It clears SAT_GAP when bit 0 is written 1 under
 ``apb_pstrb[0]`` and leaves every other bit alone. A CTRL write with bit 0 clear has no effect and
 completes with OKAY. SCALE reads return the pending value.
@@ -372,10 +398,10 @@ completes with OKAY. SCALE reads return the pending value.
      - the noise unit runs
    * - 8+k
      - ARMED
-     - source k is armed
+     - source k is armed (bits 8 to 10 at three sources)
    * - 16+k
      - RUNNING
-     - source k runs
+     - source k runs (bits 16 to 18 at three sources)
 
 Source registers
 ----------------
@@ -457,9 +483,9 @@ written.
      - cfg
      - [7:0] first waypoint entry
 
-DRAINING is set from a stop until the source's last valid sample has left the gain unit. CODE_READY
-is set in memory mode while an armed or running source holds both of its code words, and has no
-meaning in the other modes.
+DRAINING is set from the epoch at which a stop takes effect until the source's last valid sample
+has left the gain unit. CODE_READY reads 1 only while the source is ARMED or RUNNING in memory mode
+and holds both of its code words. It reads 0 in IDLE and in the other chip modes.
 
 Tables
 ------
@@ -513,9 +539,32 @@ Each source and the noise unit is IDLE, ARMED or RUNNING, and a stopped source d
      - PSLVERR
 
 Arm is also refused with PSLVERR while BIST runs. A CTRL write with neither bit set has no effect and
-completes with OKAY. A second stop while one is held changes nothing. BIST_START is accepted only
-while no source and no noise unit is ARMED or RUNNING and BIST is not running, and is otherwise
-refused with PSLVERR. Register reads are allowed in every state.
+completes with OKAY. A second stop while one is held changes nothing. Register reads are allowed in
+every state.
+
+A CTRL or NOISE_CTRL write is judged on the unit's state in the clk cycle in which it reaches the
+unit, before an epoch seen in that same cycle acts. When the write and the epoch meet in one cycle,
+the outcome is therefore as follows:
+
+* A stop to an ARMED unit returns it to IDLE, and the epoch does not start it.
+* An arm to an IDLE unit leaves it ARMED, and the next epoch starts it.
+* A stop to a RUNNING unit is held and takes effect at the following epoch.
+
+The cycle in which a transfer reaches the unit cannot be seen at the pins, so at the ports these
+cases remain those of section Requests that meet in which the order is free.
+
+BIST_START is accepted only while no source and no noise unit is ARMED or RUNNING, no source is
+DRAINING and BIST is not running. Otherwise it is refused with PSLVERR. A draining source thus counts
+as running for BIST_START, although it is IDLE for every other rule.
+
+BIST
+====
+
+BIST tests every macro with March C-, first on a solid background through port A and then through
+port B, then on a checkerboard through port A and then through port B. The single-port macros are
+tested in the port A passes. A run takes about 20,510 clk cycles from the accepted BIST_START until
+BIST_DONE is set, and BIST_RUNNING is set for that time. The table contents are undefined afterwards
+and must be loaded again.
 
 Table access
 ============
@@ -541,9 +590,10 @@ Table access
      - read OKAY, write PSLVERR to a code in use and OKAY otherwise
      - PSLVERR
 
-The state in the columns is that of the source that owns the table. The code memory belongs to no
-source, and a code is in use while a source in memory mode with that code (MODE[5:4]) is ARMED or
-RUNNING.
+The state in the columns is that of the source that owns the table. A sine read that reaches an
+ARMED source in the cycle in which the source sees the epoch completes with PSLVERR, as in RUNNING.
+The code memory belongs to no source, and a code is in use while a source in memory mode with that
+code (MODE[5:4]) is ARMED or RUNNING.
 
 A waypoint read while its source runs waits for a clk cycle in which the sequencer does not read the
 table. If there is none within 16 cycles it completes with PSLVERR. The sequencer reads the table
@@ -576,14 +626,14 @@ fall on either side.
      - Writes are refused while ARMED or RUNNING. A read takes a cycle the sequencer leaves free,
        never moving a sample, or completes with PSLVERR as above.
    * - APB and the code memory reader
-     - An access pauses the round robin for one cycle and takes no source's slot. The chips are
-       unchanged. A write to a code in use is refused.
+     - Every access, accepted or refused, pauses the round robin for one cycle and takes no
+       source's slot. The chips are unchanged. A write to a code in use is refused.
    * - Delay line ports
      - APB has no access. Port A writes and port B reads different words in every cycle, and BIST
        takes the ports only while no source is ARMED or RUNNING.
    * - A unit draining after a stop, and APB
-     - The unit is IDLE for every access rule, and no register write or table access changes a
-       drained sample.
+     - The unit is IDLE for every access rule except BIST_START, and no register write or table
+       access changes a drained sample.
    * - cfg or table write and the epoch that stops the unit
      - A write before the epoch is refused with PSLVERR. A write after it takes effect. Otherwise
        the order is free. The same holds for a write to a memory code that the stopped source used.
@@ -604,13 +654,18 @@ fall on either side.
        write. For a write that overlaps the epoch that is this epoch or the next.
    * - Two SCALE writes between epochs
      - The later one is applied.
+   * - Two epochs close together
+     - Epochs must stand at least 16 cycles apart on the pin. When the second follows the first by
+       13 cycles or fewer, the design never applies the scale taken at the first, while the
+       reference model does, so the outcome of such a pair is not specified.
    * - SAT_GAP clear and a new gap
      - A gap in the same cycle as the clear leaves SAT_GAP set.
    * - BIST_START and an arm
      - The bridge passes one transfer at a time, so the earlier one is accepted and the later one
        refused with PSLVERR.
    * - BIST_START while a source drains
-     - Accepted. The drained samples still reach the output.
+     - Refused with PSLVERR. The drained samples reach the output, and BIST can be started once
+       DRAINING reads 0.
    * - Epoch while BIST runs
      - No unit starts. The pending scale becomes active. The output carries the satellite alone.
 
@@ -637,8 +692,12 @@ pins in cycle r+2, which is sampled at the fourth edge at which ``rst_n`` is hig
 While the bridge's view of the core reset is set, every APB transfer completes with PSLVERR and zero
 read data, including one in flight when the reset began. A transfer whose acknowledge arrived first
 completes with OKAY and its correct data. A read the core did not answer never completes with zero
-data and OKAY. A write that ends with PSLVERR because of a core reset has no effect on the registers,
-and its table word is either written in full or not at all. The view sets within three apb_pclk
+data and OKAY.
+
+A write in flight when a core reset begins can still complete in the core, in the last cycles before
+the reset takes hold, while APB reports PSLVERR. A table write that ends this way may therefore have
+written its word, and the word is either written in full or not at all. A register written this way
+is cleared by the reset, so the registers show no effect. The view sets within three apb_pclk
 periods after ``rst_n`` falls and clears within three periods after it rises, and a transfer whose
 setup phase starts four or more periods after ``rst_n`` rises is served normally.
 

@@ -12,10 +12,12 @@ produces a sample.
 The block is one flat hardened macro, ``jwg``, in IHP SG13G2 with the kit's SRAM macros. It is signed
 off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also signed off at the fast corner.
 
-The number of sources is the top-level parameter ``NUM_SOURCES``, legal from 3 to 5 and set to 4. The
-value is set from the first synthesis, as the one whose cell count (without buffers and ties) is
-nearest 31,000. Each source has three macros of its own and the code memory is shared, so the block
-holds ``3 * NUM_SOURCES + 1`` SRAMs.
+The number of sources is the top-level parameter ``NUM_SOURCES``, legal from 3 to 5 and set to 3.
+The value was taken from the first synthesis (synth-trial) as the one whose count of logic cells,
+without buffers and ties, is nearest the 31,000 cells that the requirements estimate. That run gave
+50,684 cells at three sources, 61,390 at four and 71,977 at five. Each source has three macros of its
+own and the code memory is shared, so the block holds ``3 * NUM_SOURCES + 1`` SRAMs, ten at three
+sources. The other legal values still build through the parameter.
 
 Ports, registers, table windows and the rules for colliding requests are given in the interface
 specification.
@@ -78,11 +80,11 @@ Shared units
 ------------
 
 The code memory holds four codes of 4,096 chips. Each source in memory mode keeps two code words, the
-one in use and the next. When it moves into a new word it requests the following one, which then has
-32 chips (at least 367 samples) to arrive. The reader serves the sources in round robin, one read a
-cycle, while any source is armed or running, whatever the sources' chip modes. An APB access to the
-code memory pauses the rotation for one cycle and takes no source's slot. An armed source loads both
-words for its start chip before the epoch and then sets CODE_READY.
+one in use and the next. When it moves into a new word it requests the following one, which then has 32
+chips (at least 367 samples) to arrive. The reader serves the sources in round robin, one read a cycle,
+while any source is armed or running, whatever the sources' chip modes. Every APB access to the code
+memory, accepted or refused, pauses the rotation for one cycle and takes no source's slot. An armed
+source loads both words for its start chip before the epoch and then sets CODE_READY.
 
 The noise unit runs two LFSR generators, A and B, and shapes each stream with an 8-tap symmetric FIR
 (four coefficients, pre-adders and four multipliers). A source that selects noise takes I from
@@ -355,11 +357,12 @@ Each source, the noise unit and the BIST sequencer have a clock gate, ``jwg_cloc
 running or draining, or has a register, table or BIST access pending. An armed unit thereby sees the
 epoch and a stopped one empties its pipeline. The configuration registers may sit on the free clock.
 
-Every flip-flop is a scan flip-flop. Sixteen chains hold the clk domain, balanced within one
-flip-flop, and a seventeenth holds the apb_pclk domain, so no chain crosses clocks. No chain ends on
-the first stage of a synchronizer. In the RTL the scan ports are declared and ``scan_out`` is tied
-low, and the chains are stitched in layout. In test mode both reset synchronizers are bypassed to
-their reset pins and every macro enable is held low.
+Every flip-flop is a scan flip-flop. Sixteen chains hold the clk domain, balanced within one flip-flop,
+and a seventeenth holds the apb_pclk domain, so no chain crosses clocks. At three sources the clk
+chains hold 519 or 520 flip-flops and the apb_pclk chain 94, as stitched in place-trial. No chain ends
+on the first stage of a synchronizer. In the RTL the scan ports are declared and ``scan_out`` is tied
+low, and the chains are stitched in layout. In test mode both reset synchronizers are bypassed to their
+reset pins and every macro enable is held low.
 
 Modes
 =====
@@ -488,33 +491,41 @@ BIST
 ====
 
 BIST runs March C- ({w0}; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); {r0}) on every macro at
-once, each over its own depth, first with a solid and then with a checkerboard background. The
-two-port macros are tested through port A and then through port B. The sequencer broadcasts one
-command a cycle over the largest depth, and each collar acts only on its own port and on addresses
-below its depth. The checkerboard word for data bit d at address a is
+once, each over its own depth. The sequencer makes four passes in this order:
+
+#. solid background through port A
+#. solid background through port B
+#. checkerboard through port A
+#. checkerboard through port B
+
+It broadcasts one command a cycle over the largest depth, and each collar acts only on its own port
+and on addresses below its depth. The single-port macros have their collar on port A, so they take
+part in the first and third passes. The checkerboard word for data bit d at address a is
 ``{W{d}} ^ {W/2{2'b10}} ^ {W{a[0]}}`` for a macro of width W, and the solid word is ``{W{d}}``.
 
 The collar is registered. It holds the address, the control bits and the two background bits,
 fans the background out to the data pins and compares the captured read data into a sticky fail
 bit. It holds ``*_MEN`` and ``*_BIST_MEN`` low in the cycle before and after every change of
-``*_BIST_EN``, and each wrapper asserts that rule. The sequencer waits at least four cycles after it
-changes the BIST mode before its first command, after its last command before changing the mode
-back, and after its last read before it reads the fail bits.
+``*_BIST_EN``, and each wrapper asserts that rule. The sequencer waits at least four cycles (eight as
+built) after it changes the BIST mode before its first command, after its last command before
+changing the mode back, and after its last read before it reads the fail bits.
 
-The run takes 10 operations x 512 addresses x 2 backgrounds x 2 ports = 20,480 commands, so the
-waits have 4,520 cycles of the 25,000-cycle limit. Table contents are undefined after BIST. The BIST
-run of the testbench must pass on the final netlist.
+The passes take 10 operations x 512 addresses x 4 = 20,480 commands. With the three waits a run
+lasts about 20,510 clk cycles from the accepted start to BIST_DONE, inside the limit of 25,000.
+Table contents are undefined after BIST. The BIST run of the testbench must pass on the final
+netlist.
 
 Floorplan
 =========
 
-Data flows from west to east, so the outline is a 1.5:1 rectangle, wider than tall. Utilization is
-53% on the area that the macros, their halos and the keep-out leave.
+Data flows from west to east, so the outline is a 1.5:1 rectangle, wider than tall. The target is
+53% utilization on the routed design, taken on the area that the macros, their halos and the
+keep-out leave.
 
 Outline
 -------
 
-The macros cover 1,253,000 um2 at ``NUM_SOURCES`` = 4:
+At ``NUM_SOURCES`` = 3 the ten macros cover 959,677 um2:
 
 .. list-table::
    :header-rows: 1
@@ -525,115 +536,220 @@ The macros cover 1,253,000 um2 at ``NUM_SOURCES`` = 4:
      - Total (um2)
    * - 2P 512x32
      - 150,650
-     - 4
-     - 602,601
+     - 3
+     - 451,950
    * - 1P 256x32
      - 49,488
-     - 4
-     - 197,954
+     - 3
+     - 148,465
    * - 1P 256x64
      - 93,181
-     - 4
-     - 372,722
+     - 3
+     - 279,542
    * - 1P 512x32
      - 79,720
      - 1
      - 79,720
 
-With a 20 um halo around each, they block 1,673,000 um2. The keep-out takes 12% of the outline.
-For about 690,000 um2 of cells at 53% the outline area is
+With a 20 um halo around each, they block 1,281,000 um2. The keep-out takes 12% of the outline.
+
+The first estimate was made for four sources, from about 690,000 um2 of cells at 53% and
+1,673,000 um2 of macros and halos:
 
 .. code-block:: text
 
    A = (690,000 / 0.53 + 1,673,000) / (1 - 0.12) = 3,381,000 um2
 
-which is 2,252 x 1,501 um at 1.5:1. The first estimate is 2,250 x 1,500 um. It leaves 1,297,000 um2
-for cells, enough for 687,000 um2 at 53%.
+which gave 2,250 x 1,500 um. At three sources the placed cells took 998,000 um2 in that outline after
+scan replacement and repair (place-trial), and they filled 62.6% of the free rows before any clock
+tree. The outline is therefore sized from the placed area. The placed cells are given 48.6% of the
+free rows, which leaves about 9% for the clock tree and the repair after it before the routed design
+reaches 53%.
 
-The estimate is not the final outline. At RTL freeze the outline is recomputed with the same formula
-from the cell area of the first routed design, after scan, tree and repair, because the synthesized
-area is no basis. Scan alone adds 14.5 um2 a flip-flop, and the tree and repair add 8 to 24%. The
-halo area is then taken from the placed macros. Where the macro rows need more room than that outline
-leaves, the outline is widened to the rows and the extra room becomes halo, so utilization on the
-area left stays 53%.
+The formula ignores the core inset (40 um on the south side, which holds the supply bus, and 10 um
+elsewhere) and the row ends cut at the halos. At this size they cost about 130,000 um2 of rows, since
+place-trial counted 2,053,000 um2 of rows where the formula leaves 2,183,000 um2. With that loss the
+outline area is
+
+.. code-block:: text
+
+   A = (998,000 / 0.486 + 1,281,000 + 130,000) / (1 - 0.12) = 3,937,000 um2
+
+which is 2,430 x 1,620 um at 1.5:1.
+
+This outline is not final either. At RTL freeze the outline is recomputed in the same way from the
+cell area of the first routed design, after scan, tree and repair, with the halo and row losses taken
+from the placed macros. Where the macro rows need more room than that outline leaves, the outline is
+widened to the rows and the extra room becomes halo, so utilization on the area left stays 53%.
 
 Keep-out
 --------
 
-The chip's clock synthesizer takes a square of 12% of the outline at the north-east corner,
-405,000 um2 or 636.4 um a side at the estimate (x 1,613.6 to 2,250, y 863.6 to 1,500). It carries
-placement and routing blockages on every layer from Metal1 to TopMetal1, and no power grid.
+The chip's clock synthesizer takes a square of 12% of the outline at the north-east corner. Its
+side is rounded up to the manufacturing grid, which gives 687.31 um (472,400 um2) at 2,430 x
+1,620 um, from x 1,742.69 to 2,430 and y 932.69 to 1,620. It carries a placement blockage and
+routing obstructions on every layer from Metal1 to TopMetal1. Rows and the power grid stop at its
+edge.
+
+Macro rows
+----------
+
+Macros are placed in R0 or MX only, so their Metal2 pins face a channel. A channel is at least 100
+um between the facing macro edges. Macros side by side or back to back stand one halo (20 um)
+apart. The rows are placed from the south and alternate MX and R0, so each pair of rows faces its
+pins into one channel and pairs stand back to back. Positions are snapped to the site (0.48 um) and
+row (3.78 um) grid, and the height left over in a column is shared out among its channels.
+
+The west column holds six rows, from the south: waypoint table 0, sine tables 0 and 1, waypoint
+table 1, the code memory, waypoint table 2 and sine table 2. The row of two sine tables is the
+widest and spans x 30.24 to 883.68 um. The six rows hold 785.2 um of macro height, which leaves
+three channels of 225.2 um each. The middle column holds the three delay lines at x 903.84 to
+1,589.33 um, one to a row. The first two rows face a channel of 426.6 um, and the third faces the
+434.2 um up to the north core edge.
+
+The middle column and its halo end at x 1,609.33 um, 133.4 um west of the keep-out. The keep-out
+side is 0.283 W, so the columns fit beside it in any outline at least 2,245 um wide, and the outline
+is not made narrower than that at freeze.
 
 Regions
 -------
 
-Macros are placed in R0 or MX only, so their Metal2 pins face a channel. A channel is at least 100
-um between the facing macro edges. Macros side by side or back to back stand one halo (20 um)
-apart.
+The region bounds are those of the floorplan check, which takes each column to the east halo of its
+macros. Utilization is the cell area placed in place-trial over the area that macros, halos and
+keep-out leave in the region.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 27 55
+   :widths: 16 22 44 18
 
    * - Region
-     - First extent (um)
+     - Extent (um)
      - Contents
+     - Placed (place-trial)
    * - West column
-     - x 0 to 873.3
-     - waypoint tables, sine tables and the code memory in seven rows around four channels. NCOs,
-       sine and cosine folds, chip generators, modulators, waypoint capture and step logic, code
-       reader, epoch and satellite input registers
+     - x 0 to 903.68
+     - waypoint tables, sine tables and the code memory. NCOs, sine and cosine folds, chip
+       generators, modulators, waypoint capture and step logic, code reader, epoch and satellite
+       input registers
+     - 49.1% (341,263 of 695,144 um2)
    * - Middle column
-     - x 873.3 to 1,598.8
-     - the delay lines in four rows around two channels. Delay pointers, read masks, pulse gates,
-       satellite transit register
+     - x 903.68 to 1,609.33
+     - the delay lines. Delay pointers, read masks, pulse gates, satellite transit register
+     - 52.0% (294,542 of 566,962 um2)
    * - South-east
-     - x 1,613.6 to 2,250, y 0 to 863.6
+     - x 1,609.33 to 2,430, outside the keep-out
      - noise unit, gain multipliers, summer and DAC register at the east pins, APB bridge,
        register decoder and BIST sequencer at the south pins
+     - 44.6% (362,125 of 811,970 um2)
+   * - Whole block
+     - 2,430 x 1,620
+     -
+     - 48.1% (997,931 of 2,074,076 um2)
 
-The west column holds four waypoint rows, two rows of two sine tables and a row with the code
-memory. The sine rows are the widest, 20 + 416.64 + 20 + 416.64 = 873.3 um, and a waypoint row needs
-804.5 um. The seven rows have 904.0 um of macro height, and with four channels, three back-to-back
-gaps and the south halo the column is 1,384.0 um tall, 116 um less than the outline. The middle
-column is one delay line and its two halos wide (725.5 um), and its four rows need 1,139.1 um. The
-two columns end at 1,598.8 um, 14.8 um west of the keep-out. The keep-out side is 0.283 W, so the
-columns fit beside it in any outline at least 2,229 um wide, and the outline is not made narrower
-than that at freeze.
+The check counts the free area inside the core (2,074,000 um2), while placement counts the rows
+(2,053,000 um2), so the same cells give 48.1% in one and 48.6% in the other. The south-east region
+includes the strip, 133.4 um wide, between the middle column and the keep-out.
 
-The west column is the tightest region. Its macros and halos leave it about 400,000 um2, against
-about 210,000 um2 for its registers alone. Regions are balanced from the first synthesis's area per
-unit, each between 50 and 60% locally, by moving whole units along the data flow. The noise unit,
-the pulse gates and the register files are the ones that move. Where the gain multipliers and the
-macros' clock buffers meet, placement density is capped so the clock buffers find room.
+Regions are to be balanced on the routed design, each between 50 and 60% locally, by moving whole
+units along the data flow. The noise unit, the pulse gates and the register files are the ones that
+move. Before the tree the check accepts 44 to 60%, and the south-east sat close to that floor in
+place-trial. That run placed the cells with a global density of 0.62 and no region constraint, so
+the contents above are the intended assignment rather than a placed one. Where the gain multipliers
+and the macros' clock buffers meet, placement density is to be capped so the clock buffers find
+room. The flow does not yet set that cap.
 
 Pins
 ----
 
-The satellite and epoch pins enter the west edge level with a channel. The DAC pins leave the east
-edge between y = 100 and 800 um, below the keep-out. The APB, test, clock and reset pins sit on the
-south edge, east of the middle column.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 66
+
+   * - Edge
+     - Layer
+     - Pins
+     - Placement
+   * - west
+     - Metal3
+     - 34
+     - ``epoch``, ``sat_tvalid`` and ``sat_tdata``, centred on the lowest west channel, y 267.96 to
+       323.40 at a pitch of 1.68 um
+   * - east
+     - Metal3
+     - 33
+     - ``dac_tvalid`` and ``dac_tdata``, centred between y = 100 and 800 um, y 423.36 to 477.12 at
+       a pitch of 1.68 um
+   * - south
+     - Metal2
+     - 132
+     - clock, reset, test and APB pins, x 1,629.60 to 2,384.16 at a pitch of 5.76 um, east of the
+       middle column
+
+The pitch of 1.68 um is four routing tracks. No signal pin is on the north edge.
 
 Power grid
 ==========
 
 The block uses Metal1 to TopMetal1. TopMetal2 belongs to the chip, whose straps feed each rail (VDD,
-VSS) at five taps, three on the south edge at x = W/8, 3W/8 and 5W/8 (281.25, 843.75 and 1,406.25
-um) and two on the west edge at y = H/4 and 3H/4 (375 and 1,125 um). Each tap is a block pin on
-TopMetal1.
+VSS) at five taps, three on the south edge at x = W/8, 3W/8 and 5W/8 (303.75, 911.25 and 1,518.75
+um) and two on the west edge at y = H/4 and 3H/4 (405 and 1,215 um). Each tap is a block pin on
+TopMetal1, 20 um long.
 
-The grid is built from Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps,
-joined to the taps by a TopMetal1 bus along the south and west core edges. The Metal5 straps also
-cross the macros' Metal4 supply pins, which connect ``VDD!`` and ``VDDARRAY!`` to VDD and ``VSS!``
-to VSS. The macros block Metal1 to Metal4, so straps over them are Metal5 and TopMetal1 only, and
-added straps take tracks from the channels beside them. Each grid change is therefore followed by a
-routing and a timing run. The grid stops at the keep-out.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 13 15 17 37
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Placement
+   * - Metal1
+     - horizontal
+     - 0.44
+     - one row
+     - followpins on every row
+   * - Metal5
+     - horizontal
+     - 2.0
+     - 37.8 for each net
+     - midway between two rails, over the macros too
+   * - TopMetal1
+     - vertical
+     - 8.0
+     - 65.6 for each pair
+     - VDD and VSS pairs 4.0 um apart, one pair centred on the narrowest piece of row, 26 pairs
+       west of x 1,742.69
+   * - TopMetal1
+     - vertical
+     - 8.0
+     - 32.8 for each pair
+     - south of the keep-out, a second set at half pitch between the first, 20 pairs in all
+   * - TopMetal1
+     - vertical
+     - 12.0
+     - one pair
+     - west bus along the west core edge, 3.0 um apart, carrying the west taps
+   * - TopMetal1
+     - horizontal
+     - 13.51
+     - one pair
+     - south bus between the die and core edges, VDD outside and VSS inside, carrying the south taps
+
+The Metal5 straps lie midway between rails because a strap over a rail would block that rail's via
+stack to TopMetal1. Every TopMetal1 strap runs down to its own bar of the south bus. A VDD strap
+east of the west bus passes under the VSS bar on a Metal5 jumper.
+
+The Metal5 straps also cross the macros' Metal4 supply pins, which connect ``VDD!`` and
+``VDDARRAY!`` to VDD and ``VSS!`` to VSS. The macros block Metal1 to Metal4, so straps over them are
+Metal5 and TopMetal1 only, and added straps take tracks from the channels beside them. Each grid
+change is therefore followed by a routing and a timing run.
 
 The limit is 2% static drop per rail at 1.2 times the power-virus current. Static drop scales with
 current, so at the virus current the limit is 2% / 1.2 = 1.667%, taken as 1.66%, which is 19.9 mV
-at 1.2 V. The
-region south of the keep-out, where the summer meets the DAC edge, is farthest from every tap. The
-grid is denser there and the summer is kept compact.
+at 1.2 V. The region south of the keep-out, where the summer meets the DAC edge, is farthest from
+every tap. The grid is twice as dense there and the summer is kept compact. No drop analysis has
+been run yet.
 
 Clock tree
 ==========
@@ -651,14 +767,16 @@ Flow
 Synthesis keeps every register. The back end then runs these stages, each saving a database:
 
 #. floorplan, macro and pin placement by query
+#. scan replacement
 #. power grid
-#. scan replacement and global placement
-#. scan stitching by location and detailed placement
+#. global placement, scan stitching by location, repair and detailed placement
 #. clock tree, constraint re-read and repair
 #. global and detailed routing, fill
 #. GDS merge and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC)
 
-On every landing CI runs the sign-off command's lock, design and bench checks and the flow through
-global placement, and equivalence then compares that netlist with the RTL. The full rebuild from a
-clean checkout to GDS and sign-off runs outside CI. The level name is ``jwg``, and its limits are
-locked in ``signoff/jwg.limits.toml``. The tools that run each step are listed in ``tools/``.
+The flow has been run through placement (place-trial). The clock tree and the later stages are not
+built yet. On every landing CI runs the sign-off command's lock, design and bench checks and the
+flow through global placement, and equivalence then compares that netlist with the RTL. The full
+rebuild from a clean checkout to GDS and sign-off runs outside CI. The level name is ``jwg``, and
+its limits are locked in ``signoff/jwg.limits.toml``. The tools that run each step are listed in
+``tools/``.

@@ -1,0 +1,248 @@
+===============================
+Dazhou-JWG integration notes
+===============================
+
+Dazhou-JWG is delivered as one flat hardened macro, ``jwg``, in IHP SG13G2. At ``NUM_SOURCES`` = 3
+it holds ten SRAM macros in an outline of 2,430 x 1,620 um, and it uses Metal1 to TopMetal1.
+TopMetal2 is reserved for the chip. The outline is the one placed in place-trial. It is recomputed
+at RTL freeze, so every coordinate below can still move. The ports, registers and resets are
+specified in the Dazhou-JWG interface specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 54
+
+   * - Clock
+     - Function
+     - Shift
+     - Source
+   * - ``clk``
+     - 117.5 MHz (8.51 ns)
+     - 40 ns
+     - the chip's sample clock, which also clocks the satellite generator and the DAC interface
+   * - ``apb_pclk``
+     - 50 MHz (20 ns)
+     - 40 ns
+     - the chip's APB clock, asynchronous to ``clk``
+
+Both clock pins are assumed to be driven by ``sg13g2_buf_8``. The block has no generated clock, and
+the two clocks cross only through synchronizers inside it. The clock tree inside the block is built
+to an insertion delay of at most 3.0 ns, so that the chip can balance it against the satellite
+generator, and to a skew of at most 0.6 ns at the slow corner. The tree is not built yet.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset
+     - Handling inside the block
+     - Minimum low time
+   * - ``rst_n``
+     - synchronized to ``clk`` on both edges, and seen by the APB side through two more flip-flops
+     - 16 ``clk`` cycles (136 ns)
+   * - ``apb_presetn``
+     - asserted asynchronously, released through a two-stage synchronizer in ``apb_pclk``
+     - 16 ``apb_pclk`` cycles (320 ns)
+
+Both resets are active low and asynchronous at the pins. They can be asserted together or in any
+order. ``rst_n`` clears the core, configuration included, and keeps the table contents.
+``apb_presetn`` clears only the APB side, and the core keeps running. Each reset pin reaches only
+synchronizer flip-flops, and the path from the pin to them is held to 8.5 ns with no hold
+requirement. In shift mode both resets must be held high.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 72
+
+   * - Edge
+     - Layer
+     - Pins
+     - Placement (um)
+   * - west
+     - Metal3
+     - 34
+     - ``epoch``, ``sat_tvalid``, ``sat_tdata[31:0]``, y 267.96 to 323.40 at a pitch of 1.68
+   * - east
+     - Metal3
+     - 33
+     - ``dac_tvalid``, ``dac_tdata[31:0]``, y 423.36 to 477.12 at a pitch of 1.68, inside the band
+       from y = 100 to 800
+   * - south
+     - Metal2
+     - 132
+     - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and the APB port, x
+       1,629.60 to 2,384.16 at a pitch of 5.76
+   * - north
+     -
+     - 0
+     - no pins
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's registers. The minimum input and output
+delay is 0 ns on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 22 24
+
+   * - Ports
+     - Clock
+     - Function
+     - Load or drive
+   * - ``sat_tvalid``, ``sat_tdata``
+     - ``clk``
+     - input 3.8 ns
+     - ``sg13g2_buf_4``
+   * - ``epoch``
+     - ``clk``
+     - input 3.4 ns
+     - ``sg13g2_buf_4``
+   * - ``dac_tvalid``, ``dac_tdata``
+     - ``clk``
+     - output 4.3 ns
+     - 20 fF
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``, ``apb_pstrb``,
+       ``apb_pprot``
+     - ``apb_pclk``
+     - input 8.0 ns
+     - ``sg13g2_buf_4``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_pclk``
+     - output 8.0 ns
+     - 10 fF
+   * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``
+     - ``clk``
+     - input 4.0 ns
+     - ``sg13g2_buf_4``
+   * - ``scan_in[16]``
+     - ``apb_pclk``
+     - input 4.0 ns
+     - ``sg13g2_buf_4``
+   * - ``scan_out[15:0]``
+     - ``clk``
+     - output 4.0 ns
+     - 10 fF
+   * - ``scan_out[16]``
+     - ``apb_pclk``
+     - output 4.0 ns
+     - 10 fF
+   * - ``rst_n``, ``apb_presetn``
+     - none
+     - 8.5 ns to the synchronizers
+     - ``sg13g2_buf_4``
+
+In shift mode every port has 8.0 ns each way.
+
+Power
+=====
+
+The chip's TopMetal2 straps feed each rail at five taps, three on the south edge at x = W/8, 3W/8
+and 5W/8 and two on the west edge at y = H/4 and 3H/4. Each tap is a block pin on TopMetal1, ten in
+all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 44 36
+
+   * - Net
+     - Edge
+     - Centres (um)
+     - Pin extent (um)
+   * - VDD
+     - south
+     - x 303.75, 911.25, 1,518.75
+     - 20 wide, y 1.64 to 15.15
+   * - VSS
+     - south
+     - x 303.75, 911.25, 1,518.75
+     - 20 wide, y 16.79 to 30.30
+   * - VDD
+     - west
+     - y 405, 1,215
+     - 20 high, x 10.08 to 22.08
+   * - VSS
+     - west
+     - y 405, 1,215
+     - 20 high, x 25.08 to 37.08
+
+The block's own grid is held to 1.66% static drop per rail (19.9 mV at 1.2 V) at the power-virus
+current, from the taps to the cells. The chip's drop to the taps comes on top of that. No drop
+analysis has been run yet.
+
+Keep-out
+========
+
+The north-east corner, x 1,742.69 to 2,430 and y 932.69 to 1,620 (a square of 687.31 um, 12% of
+the outline), is left to the chip's clock synthesizer. The block places no cell, signal wire or
+supply strap there, and the layout carries placement and routing obstructions over the square on
+every layer from Metal1 to TopMetal1.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop on one of 17 chains. Chains 0 to 15 run in ``clk`` and chain 16
+in ``apb_pclk``, each from ``scan_in[i]`` to ``scan_out[i]``. At three sources the ``clk`` chains
+hold 519 or 520 flip-flops and chain 16 holds 94, as stitched in place-trial. In test mode the reset
+synchronizers are bypassed to their reset pins and every macro enable is held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``apb_pclk``
+   * - func
+     - 0
+     - 0
+     - 8.51 ns
+     - 20 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns
+
+These are the only modes that the constraints define.
+
+Hand-off views
+==============
+
+The block will be handed over as these views:
+
+* GDS of the merged layout
+* LEF abstract with the pins, the supply taps and the obstructions
+* Liberty timing model for each corner, slow (1.08 V, 125 C) and fast (1.32 V, −40 C)
+* gate-level netlist
+* SPEF of the routed design
+* SDC for the func and shift modes
+
+None of them is built yet. The flow has run through placement (place-trial), and the clock tree,
+routing and the views follow.
+
+Software start
+==============
+
+After both resets software reads ID, which is 0x4A57_0301 at three sources and gives the number of
+sources in bits [11:8]. BIST can be run first by writing BIST_START and polling STATUS until
+BIST_DONE is set, and BIST_FAIL then names any failed macro. Tables are undefined after BIST, so
+they are loaded after it.
+Each unit is started by writing stop to its CTRL and polling STATUS until its ARMED, RUNNING and
+DRAINING bits read 0, then writing its configuration and its tables, and arming it so that the arm
+completes at least 64 ``clk`` cycles before the epoch. A source in memory mode must show CODE_READY
+before the epoch, and a noise unit that feeds a source is started by the same or an earlier epoch.
+Every chip of the test system is given the same writes and the same epoch, and the epoch then starts
+their units in the same cycle. The full sequence is given in the Dazhou-JWG interface specification,
+section Software sequence.
