@@ -53,3 +53,41 @@ check-floorplan: $(BUILD)/place.odb
 $(BUILD)/place/jwg.place.v: $(BUILD)/place.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/place.v $@
+
+# clock tree, routing and hand-off views
+stage_inputs_cts = flow/setup.tcl flow/cts.tcl $(BUILD)/place.odb $(SDC_FILE)
+stage_inputs_route = flow/setup.tcl flow/route.tcl $(BUILD)/cts.odb $(SDC_FILE)
+stage_inputs_final = flow/setup.tcl flow/final.tcl $(BUILD)/route.odb $(SDC_FILE)
+FINAL_DIR = $(BUILD)/final
+
+.PHONY: cts route final clock-check
+
+cts: $(BUILD)/cts.odb $(BUILD)/cts.png
+route: $(BUILD)/route.odb $(BUILD)/route.png
+final: $(FINAL_DIR)/jwg.final.def $(FINAL_DIR)/jwg.final.gds $(FINAL_DIR)/jwg_slow.lib $(FINAL_DIR)/jwg_fast.lib
+
+$(BUILD)/cts.sum: FORCE | $(BUILD)/place.odb
+$(BUILD)/route.sum: FORCE | $(BUILD)/cts.odb
+$(BUILD)/final.sum: FORCE | $(BUILD)/route.odb
+
+$(BUILD)/cts.png $(BUILD)/route.png: PICTURE_SUPPLY = 0
+
+# the final stage writes the DEF, netlists, abstract, constraints and parasitics beside its database
+$(FINAL_DIR)/jwg.final.def: $(BUILD)/final.odb
+	@test -s $@
+
+# each timing view is written in a session of its own
+$(FINAL_DIR)/jwg_%.lib: $(BUILD)/final.odb flow/views.tcl
+	set -o pipefail; VIEW_CORNER=$* $(STAGE_TIME) -o $(BUILD)/logs/views_$*.time $(PNR) flow/views.tcl 2>&1 \
+	  | tee $(BUILD)/logs/views_$*.log
+	@cat $(BUILD)/logs/views_$*.time
+
+$(FINAL_DIR)/jwg.final.gds: $(FINAL_DIR)/jwg.final.def flow/merge_gds.py
+	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/gds.time klayout -zz -rd design=jwg -rd def_file=$< \
+	  -rd gds_file=$@ -r flow/merge_gds.py 2>&1 | tee $(BUILD)/logs/gds.log
+	@cat $(BUILD)/logs/gds.time
+
+# insertion delay and skew of the clk tree on the routed layout
+clock-check: $(FINAL_DIR)/jwg.final.def
+	CLOCK_DEF=$(FINAL_DIR)/jwg.final.def CLOCK_SPEF=$(FINAL_DIR)/jwg.slow.spef CLOCK_SDC=$(SDC_FILE) \
+	  $(OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/reports/clock_tree.txt; exit $${PIPESTATUS[0]}

@@ -93,7 +93,6 @@ pdngen
 # TopMetal1, so it stops short of it and reaches the VDD bar through a Metal5 jumper under the VSS bar.
 set topmetal [$tech findLayer TopMetal1]
 set metal5 [$tech findLayer Metal5]
-set top_via [$tech findVia TopVia1EWNS]
 set spacing [microns [$topmetal getSpacing]]
 set stub_height 8.0
 set bar_width [expr {($core_y0 - 4 * $spacing - $stub_height) / 2}]
@@ -120,12 +119,30 @@ proc vertical_straps {net} {
   return [lsort -real -index 0 $straps]
 }
 
+# A single-cut via on a wire of 1.4 um or more breaks the minimum-cut rule, so the bus reuses the grid's own
+# multi-cut Metal5 to TopMetal1 arrays of the strap's width, stacked along the overlap.
 proc via_array {wire x0 y0 x1 y1} {
-  set pitch 1.26
-  for {set x [expr {$x0 + 1.0}]} {$x <= $x1 - 1.0} {set x [expr {$x + $pitch}]} {
-    for {set y [expr {$y0 + 1.0}]} {$y <= $y1 - 1.0} {set y [expr {$y + $pitch}]} {
-      odb::dbSBox_create $wire $::top_via [dbu $x] [dbu $y] STRIPE
+  set width [expr {$x1 - $x0}]
+  set chosen ""
+  set chosen_height 0
+  foreach via [$::block getVias] {
+    if {[[$via getBottomLayer] getName] ne "Metal5" || [[$via getTopLayer] getName] ne "TopMetal1"} {
+      continue
     }
+    set box [$via getBBox]
+    set height [microns [$box getDY]]
+    if {abs([microns [$box getDX]] - $width) < 0.01 && $height <= $y1 - $y0 && $height > $chosen_height} {
+      set chosen $via
+      set chosen_height $height
+    }
+  }
+  if {$chosen eq ""} {
+    error "no grid via of [format %.2f $width] um fits the bus overlap at x $x0, y $y0"
+  }
+  set pitch [expr {$chosen_height + 1.0}]
+  set x [expr {($x0 + $x1) / 2}]
+  for {set y [expr {$y0 + $chosen_height / 2}]} {$y + $chosen_height / 2 <= $y1 + 1e-6} {set y [expr {$y + $pitch}]} {
+    odb::dbSBox_create $wire $chosen [dbu $x] [dbu $y] STRIPE
   }
 }
 
