@@ -37,3 +37,13 @@ standard-cell area in um2 without macros.
      - n/a
      - 997,931
      - place-trial.rst
+   * - route-trial
+     - c88d3fb
+     - detailed route, GDS
+     - +0.956
+     - 0
+     - +0.045 (nominal RC)
+     - 0 hard
+     - 0 router markers
+     - 1,038,013
+     - route-trial.rst
