@@ -12,8 +12,13 @@ gds = "$build/final/jwg.final.gds"
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pprot"]
-reason = "the specification ignores the APB protection bits"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the specification ignores the APB protection bits, and registers and tables are addressed by word"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts a transfer on PSEL and answers through the clk domain and back, so PREADY cannot rise before the access phase"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+
+import argparse
+import csv
+import struct
+import sys
+import zlib
+from pathlib import Path
+
+RAILS = {"VDD": "power", "VSS": "ground"}
+
+
+def read_rail(path, supply, kind):
+    if not path.is_file():
+        raise ValueError(f"{path} is missing")
+    points = []
+    with open(path, newline="") as stream:
+        for row in csv.DictReader(stream):
+            try:
+                x = float(row["X location"])
+                y = float(row["Y location"])
+                volts = float(row["Voltage"])
+            except (KeyError, TypeError, ValueError) as error:
+                raise ValueError(f"{path}: unreadable row {row} ({error})") from None
+            drop = supply - volts if kind == "power" else volts
+            points.append((x, y, drop, row.get("Instance", "")))
+    if not points:
+        raise ValueError(f"{path} holds no node")
+    return points
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def draw(points, path, bin_size, full_scale):
+    x_max = max(point[0] for point in points)
+    y_max = max(point[1] for point in points)
+    columns = int(x_max // bin_size) + 1
+    rows = int(y_max // bin_size) + 1
+    worst = [[None] * columns for _ in range(rows)]
+    for x, y, drop, _ in points:
+        column, row = int(x // bin_size), int(y // bin_size)
+        if worst[row][column] is None or drop > worst[row][column]:
+            worst[row][column] = drop
+    pixels = []
+    for row in reversed(range(rows)):
+        line = []
+        for column in range(columns):
+            drop = worst[row][column]
+            if drop is None:
+                line += [40, 40, 40]
+                continue
+            share = max(0.0, min(1.0, drop / full_scale))
+            line += [255, int(255 * (1 - share)), int(255 * (1 - share))]
+        pixels.append(line)
+    write_png(path, columns, rows, pixels)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("ir_folder", type=Path)
+    parser.add_argument("out_folder", type=Path)
+    parser.add_argument("--supply", type=float, required=True)
+    parser.add_argument("--limit", type=float, required=True, help="percent of the supply")
+    parser.add_argument("--bin", type=float, default=20.0, help="map bin in um")
+    options = parser.parse_args()
+
+    options.out_folder.mkdir(parents=True, exist_ok=True)
+    limit_volts = options.supply * options.limit / 100
+    lines = []
+    failed = False
+    for net, kind in RAILS.items():
+        try:
+            points = read_rail(options.ir_folder / f"{net}.voltage.csv", options.supply, kind)
+        except ValueError as error:
+            lines.append(f"{net}: FAIL {error}")
+            failed = True
+            continue
+        x, y, drop, instance = max(points, key=lambda point: point[2])
+        share = 100 * drop / options.supply
+        verdict = "pass" if drop <= limit_volts else "FAIL"
+        failed |= verdict == "FAIL"
+        lines.append(f"{net}: {verdict} worst drop {drop * 1e3:.2f} mV ({share:.3f}% of {options.supply:g} V, limit "
+                     f"{options.limit:g}%) at ({x:.1f}, {y:.1f}) um, {instance or 'no instance'}; {len(points)} nodes")
+        draw(points, options.out_folder / f"{net}.png", options.bin, limit_volts)
+    text = "\n".join(lines)
+    print(text)
+    (options.out_folder / "ir_map.txt").write_text(text + "\n")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
