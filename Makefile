@@ -15,6 +15,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
 include tools/xcheck.mk
+include tools/scan.mk
 
 .PHONY: bench early check-floorplan ci signoff clean
 
