@@ -56,3 +56,8 @@ LAYOUT_PICTURE_DEF ?= $(BUILD)/place.def
 doc/layout.png: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT_PICTURE_DEF) PICTURE_PNG=$@ PICTURE_SUPPLY=0 PICTURE_WIDTH=800 \
 	  $(PICTURE) flow/picture.tcl > $(BUILD)/logs/readme_picture.log 2>&1
+
+# per-rail IR map at the power-virus workload, from the latest whole sign-off run
+SIGNOFF_OUT ?= build/signoff/jwg
+ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir doc/ir --supply 1.2 --limit 1.66

@@ -40,7 +40,7 @@ def write_png(path, width, height, pixels):
     path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def draw(points, path, bin_size, full_scale):
+def draw(points, path, bin_size, full_scale, zoom=4):
     x_max = max(point[0] for point in points)
     y_max = max(point[1] for point in points)
     columns = int(x_max // bin_size) + 1
@@ -56,12 +56,12 @@ def draw(points, path, bin_size, full_scale):
         for column in range(columns):
             drop = worst[row][column]
             if drop is None:
-                line += [40, 40, 40]
+                line += [40, 40, 40] * zoom
                 continue
             share = max(0.0, min(1.0, drop / full_scale))
-            line += [255, int(255 * (1 - share)), int(255 * (1 - share))]
-        pixels.append(line)
-    write_png(path, columns, rows, pixels)
+            line += [255, int(255 * (1 - share)), int(255 * (1 - share))] * zoom
+        pixels += [line] * zoom
+    write_png(path, columns * zoom, rows * zoom, pixels)
 
 
 def main():
@@ -89,8 +89,9 @@ def main():
         verdict = "pass" if drop <= limit_volts else "FAIL"
         failed |= verdict == "FAIL"
         lines.append(f"{net}: {verdict} worst drop {drop * 1e3:.2f} mV ({share:.3f}% of {options.supply:g} V, limit "
-                     f"{options.limit:g}%) at ({x:.1f}, {y:.1f}) um, {instance or 'no instance'}; {len(points)} nodes")
-        draw(points, options.out_folder / f"{net}.png", options.bin, limit_volts)
+                     f"{options.limit:g}%) at ({x:.1f}, {y:.1f}) um, {instance or 'no instance'}; {len(points)} nodes; "
+                     f"map {net}.png from white (no drop) to red ({drop * 1e3:.2f} mV)")
+        draw(points, options.out_folder / f"{net}.png", options.bin, max(drop, 1e-9))
     text = "\n".join(lines)
     print(text)
     (options.out_folder / "ir_map.txt").write_text(text + "\n")
