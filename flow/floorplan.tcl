@@ -19,8 +19,8 @@ proc microns {dbu} {
 
 # outline
 # the south inset is wider because it holds the TopMetal1 supply bus.
-set die_width 2430.0
-set die_height 1620.0
+set die_width 2391.0
+set die_height 1594.0
 set inset_south 40.0
 set inset_other 10.0
 initialize_floorplan -site CoreSite \

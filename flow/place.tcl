@@ -11,6 +11,10 @@ global_placement -timing_driven -density $place_density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# port buffers
+# every signal port gets a buffer beside its pin, so the chip sees one known driver and load at the boundary
+buffer_ports -inputs -outputs
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design

@@ -64,12 +64,6 @@ scheme = "qualified"
 from = ["u_apb_bridge.held_*", "u_apb_bridge.response_*"]
 reason = "held address, write data and response words are read only after the synchronized request or acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn", "test_mode"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are bypassed and the resets are held released"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
