@@ -61,3 +61,17 @@ doc/layout.png: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
 SIGNOFF_OUT ?= build/signoff/jwg
 ir-map:
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir doc/ir --supply 1.2 --limit 1.66
+
+# whole sign-off from committed files: every stage to GDS and the hand-off views, the sign-off command, then the
+# project's own checks on the same layout
+signoff:
+	$(MAKE) --no-print-directory final THREADS=$(THREADS)
+	status=0; \
+	signoff run signoff/jwg.toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	for check in clock-check scan-check xcheck ir-map check-floorplan check-keepout; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; exit $$status
+
+# keep-out, TopMetal2 and outline ratio on the final GDS
+check-keepout: $(BUILD)/final/jwg.final.gds
+	$(PYTHON_EXE) scripts/check_keepout.py $<

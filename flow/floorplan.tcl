@@ -216,14 +216,16 @@ set min_row_width 20.0
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $min_row_width
 
 # rows end at the keep-out
-# pieces narrower than a strap pair are dropped, because the grid cannot reach them.
+# They stop a margin short of it, because a cell's n-well reaches up to 0.24 um past its boundary and the keep-out
+# must hold no shape of the block. Pieces narrower than a strap pair are dropped, because the grid cannot reach them.
+set well_margin 1.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[microns [$box yMax]] <= $keepout_y || [microns [$box xMax]] <= $keepout_x} {
+  if {[microns [$box yMax]] <= $keepout_y - $well_margin || [microns [$box xMax]] <= $keepout_x - $well_margin} {
     continue
   }
   set origin [$row getOrigin]
-  set sites [expr {int(floor(([dbu $keepout_x] - [lindex $origin 0]) / double([$site getWidth])))}]
+  set sites [expr {int(floor(([dbu [expr {$keepout_x - $well_margin}]] - [lindex $origin 0]) / double([$site getWidth])))}]
   set name [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row

@@ -36,6 +36,9 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_timing_state "global route"
 global_route -start_incremental
+# slew and load are repaired on the routed estimate with a margin, since the extracted wires of long nets
+# came out up to 18% over Liberty's limits after a placement-time repair alone
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1
