@@ -9,6 +9,7 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := build/jwg
 THREADS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
 NUM_SOURCES ?= 3
 
 include tools/tools.mk
