@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-load_stage route
+load_stage eco
 set_wire_parasitics
 set ::clock_tree_built 1
 read_constraints

@@ -57,18 +57,21 @@ $(BUILD)/place/jwg.place.v: $(BUILD)/place.odb
 # clock tree, routing and hand-off views
 stage_inputs_cts = flow/setup.tcl flow/cts.tcl $(BUILD)/place.odb $(SDC_FILE)
 stage_inputs_route = flow/setup.tcl flow/route.tcl $(BUILD)/cts.odb $(SDC_FILE)
-stage_inputs_final = flow/setup.tcl flow/final.tcl $(BUILD)/route.odb $(SDC_FILE)
+stage_inputs_eco = flow/setup.tcl flow/eco.tcl $(BUILD)/route.odb $(SDC_FILE)
+stage_inputs_final = flow/setup.tcl flow/final.tcl $(BUILD)/eco.odb $(SDC_FILE)
 FINAL_DIR = $(BUILD)/final
 
-.PHONY: cts route final clock-check
+.PHONY: cts route eco final clock-check
 
 cts: $(BUILD)/cts.odb $(BUILD)/cts.png
 route: $(BUILD)/route.odb $(BUILD)/route.png
+eco: $(BUILD)/eco.odb
 final: $(FINAL_DIR)/jwg.final.def $(FINAL_DIR)/jwg.final.gds $(FINAL_DIR)/jwg_slow.lib $(FINAL_DIR)/jwg_fast.lib
 
 $(BUILD)/cts.sum: FORCE | $(BUILD)/place.odb
 $(BUILD)/route.sum: FORCE | $(BUILD)/cts.odb
-$(BUILD)/final.sum: FORCE | $(BUILD)/route.odb
+$(BUILD)/eco.sum: FORCE | $(BUILD)/route.odb
+$(BUILD)/final.sum: FORCE | $(BUILD)/eco.odb
 
 $(BUILD)/cts.png $(BUILD)/route.png: PICTURE_SUPPLY = 0
 
