@@ -82,8 +82,8 @@ each finding and makes no claim that it has passed.
      - serious
      - BIST starts only while no unit is armed or running. The collars hold ``*_MEN`` and
        ``*_BIST_MEN`` low around each change, and table accesses during BIST are refused.
-     - The wrappers' assertions, ``+test=bist`` on the RTL and on the final netlist (not yet
-       built), and ``+test=access``.
+     - The wrappers' assertions, ``+test=bist`` on the RTL and on the final netlist (run in
+       signoff-1), and ``+test=access``.
    * - 1.10
      - The west column could not hold its logic. Its macros and halos leave about 400,000 um2, which
        holds 212,000 um2 of cells at 53%, and its registers alone were 3,256 scan flip-flops or
@@ -93,22 +93,25 @@ each finding and makes no claim that it has passed.
        south-east and the pulse gates to the middle column. The BIST collars carry two background
        bits instead of data buses.
      - The floorplan check in CI, on the placed design's utilization per region. place-trial
-       records 49.1%, 52.0% and 44.6% before the tree.
+       records 49.1%, 52.0% and 44.6% before the tree, and the signoff-2 placement at the frozen
+       outline 52.3%, 54.1% and 47.0%.
    * - 1.11
      - An outline sized from the synthesized area misses 53%. Scan adds 14.5 um2 a flip-flop (about
        94,000 um2), and the tree and repair add 8 to 24%, giving 65 to 75% on the layout.
      - serious
-     - The outline is recomputed at RTL freeze from the first routed design's cell area, and room
-       that the macro rows need beyond it becomes halo.
-     - The freeze record among the run records, and the utilization check on the final layout.
-       Neither exists yet.
+     - At RTL freeze the outline was recomputed from the routed cell area, to 2,391 x 1,594 um.
+       Room that the macro rows need beyond it would become halo, and none was needed.
+     - The freeze computation in the Dazhou-JWG specification, section Outline, from route-trial's
+       routed area with the port buffers that signoff-1 called for (50.5% at 2,430 x 1,620 um).
+       signoff-2 routes 53.2% at the frozen outline.
    * - 1.12
      - With the macros clocked 0.5 ns early, skew over all sinks reached 0.62 to 1.1 ns against
        0.6 ns.
      - moderate
      - Macros are at most 0.25 ns early, skew and insertion are measured over every sink, and delay
        cells close the rest of the input hold.
-     - The project's skew and insertion script on the routed design, not yet run.
+     - The project's skew and insertion script on the routed design, run on route-trial and on
+       the signoff-2 layout.
    * - 1.13
      - The guard after an APB reset read an acknowledge synchronizer that the same reset had
        cleared. A code read of 13 cycles outlasted the 9.4-cycle reset, and the next transfer took
@@ -128,8 +131,11 @@ each finding and makes no claim that it has passed.
      - The middle column (690 um) was narrower than a delay line and its halos (725.5 um), and a
        smaller measured area would have shrunk the outline below what the macro rows need.
      - moderate
-     - Region widths are derived from the macro widths, and extra room is halo.
-     - The floorplan check in CI, on halos and macro spacing.
+     - Region widths are derived from the macro widths, and extra room is halo. The columns fit
+       beside the keep-out in any outline at least 2,245 um wide, and the frozen outline is 2,391
+       um wide.
+     - The floorplan check in CI, on halos and macro spacing, and the freeze computation in the
+       Dazhou-JWG specification, sections Outline and Macro rows, from route-trial and signoff-1.
    * - 1.16
      - The first satellite samples after a reset were dropped without a status bit, and the rise
        of ``dac_tvalid`` was stated against the wrong edge.
@@ -194,9 +200,10 @@ found each one.
      - At three sources the placed cells (998,000 um2) filled 62.6% of the free rows in the first
        outline of 2,250 x 1,500 um, before any clock tree.
      - serious
-     - The outline was widened at 1.5:1 to 2,430 x 1,620 um, where the same cells take 48.6%. It is
-       recomputed again at RTL freeze.
-     - place-trial
+     - The outline was widened at 1.5:1 to 2,430 x 1,620 um, where the same cells take 48.6%. At
+       RTL freeze it was recomputed from the routed cell area, to 2,391 x 1,594 um.
+     - place-trial, then the freeze computation in the Dazhou-JWG specification, section Outline,
+       from route-trial and signoff-1
    * - 3.2
      - A waypoint entry with both last and loop set was held as a last entry, so the sequencer never
        returned to WAYPOINT_START, against the rule that loop takes precedence over last.

@@ -3,10 +3,10 @@ Dazhou-JWG integration notes
 ===============================
 
 Dazhou-JWG is delivered as one flat hardened macro, ``jwg``, in IHP SG13G2. At ``NUM_SOURCES`` = 3
-it holds ten SRAM macros in an outline of 2,430 x 1,620 um, and it uses Metal1 to TopMetal1.
-TopMetal2 is reserved for the chip. The outline is the one placed in place-trial. It is recomputed
-at RTL freeze, so every coordinate below can still move. The ports, registers and resets are
-specified in the Dazhou-JWG interface specification.
+it holds ten SRAM macros in an outline of 2,391 x 1,594 um, and it uses Metal1 to TopMetal1.
+TopMetal2 is reserved for the chip. The outline was fixed at RTL freeze and is derived in the
+Dazhou-JWG specification, section Outline. Every coordinate below is in that outline. The ports,
+registers and resets are specified in the Dazhou-JWG interface specification.
 
 Clocks
 ======
@@ -31,7 +31,8 @@ Clocks
 Both clock pins are assumed to be driven by ``sg13g2_buf_8``. The block has no generated clock, and
 the two clocks cross only through synchronizers inside it. The clock tree inside the block is built
 to an insertion delay of at most 3.0 ns, so that the chip can balance it against the satellite
-generator, and to a skew of at most 0.6 ns at the slow corner. The tree is not built yet.
+generator, and to a skew of at most 0.6 ns at the slow corner. On the signoff-2 layout it has an
+insertion delay of 2.132 ns and a skew of 0.234 ns over 8,338 sinks, 26 macro clock pins included.
 
 Resets
 ======
@@ -70,7 +71,7 @@ Pins
    * - west
      - Metal3
      - 34
-     - ``epoch``, ``sat_tvalid``, ``sat_tdata[31:0]``, y 267.96 to 323.40 at a pitch of 1.68
+     - ``epoch``, ``sat_tvalid``, ``sat_tdata[31:0]``, y 264.18 to 319.62 at a pitch of 1.68
    * - east
      - Metal3
      - 33
@@ -80,7 +81,7 @@ Pins
      - Metal2
      - 132
      - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and the APB port, x
-       1,629.60 to 2,384.16 at a pitch of 5.76
+       1,629.60 to 2,321.28 at a pitch of 5.28, ``clk`` first
    * - north
      -
      - 0
@@ -158,35 +159,39 @@ all:
    * - Net
      - Edge
      - Centres (um)
-     - Pin extent (um)
+     - Pin (um)
    * - VDD
      - south
-     - x 303.75, 911.25, 1,518.75
-     - 20 wide, y 1.64 to 15.15
+     - (298.875, 8.395), (896.625, 8.395), (1,494.375, 8.395)
+     - 20 x 13.51, y 1.64 to 15.15
    * - VSS
      - south
-     - x 303.75, 911.25, 1,518.75
-     - 20 wide, y 16.79 to 30.30
+     - (298.875, 23.545), (896.625, 23.545), (1,494.375, 23.545)
+     - 20 x 13.51, y 16.79 to 30.30
    * - VDD
      - west
-     - y 405, 1,215
-     - 20 high, x 10.08 to 22.08
+     - (16.08, 398.5), (16.08, 1,195.5)
+     - 12 x 20, x 10.08 to 22.08
    * - VSS
      - west
-     - y 405, 1,215
-     - 20 high, x 25.08 to 37.08
+     - (31.08, 398.5), (31.08, 1,195.5)
+     - 12 x 20, x 25.08 to 37.08
 
 The block's own grid is held to 1.66% static drop per rail (19.9 mV at 1.2 V) at the power-virus
-current, from the taps to the cells. The chip's drop to the taps comes on top of that. No drop
-analysis has been run yet.
+current, from the taps to the cells. The chip's drop to the taps comes on top of that. signoff-1,
+on the earlier outline of 2,430 x 1,620 um, measured 3.76 mV (0.31%) on VDD and 3.21 mV (0.27%) on
+VSS at the power-virus workload and the typical corner, both worst at the east edge south of the
+keep-out. The drop at the frozen outline is not yet reported.
 
 Keep-out
 ========
 
-The north-east corner, x 1,742.69 to 2,430 and y 932.69 to 1,620 (a square of 687.31 um, 12% of
-the outline), is left to the chip's clock synthesizer. The block places no cell, signal wire or
-supply strap there, and the layout carries placement and routing obstructions over the square on
-every layer from Metal1 to TopMetal1.
+The north-east corner, x 1,714.72 to 2,391 and y 917.72 to 1,594 (a square of 676.28 um, 12% of
+the outline rounded up to the manufacturing grid), is left to the chip's clock synthesizer. The
+block places no cell, signal wire or supply strap there, and the layout carries placement and
+routing obstructions over the square on every layer from Metal1 to TopMetal1. The rows stop 1 um
+short of it, so that no cell's n-well reaches into it. ``make check-keepout`` fails the GDS on any
+shape inside the square and on any TopMetal2 or TopVia2 shape.
 
 Scan
 ====
@@ -220,17 +225,35 @@ These are the only modes that the constraints define.
 Hand-off views
 ==============
 
-The block will be handed over as these views:
+``make final`` builds the hand-off views in ``build/jwg/final``:
 
-* GDS of the merged layout
-* LEF abstract with the pins, the supply taps and the obstructions
-* Liberty timing model for each corner, slow (1.08 V, 125 C) and fast (1.32 V, −40 C)
-* gate-level netlist
-* SPEF of the routed design
-* SDC for the func and shift modes
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
-None of them is built yet. The flow has run through placement (place-trial), and the clock tree,
-routing and the views follow.
+   * - View
+     - File
+   * - GDS of the merged layout
+     - ``jwg.final.gds``
+   * - LEF abstract with the pins, the supply taps and the obstructions
+     - ``jwg.lef``
+   * - Liberty timing model, slow corner (1.08 V, 125 C)
+     - ``jwg_slow.lib``
+   * - Liberty timing model, fast corner (1.32 V, −40 C, with the SRAM macros' −55 C view)
+     - ``jwg_fast.lib``
+   * - gate-level netlist
+     - ``jwg.final.v``
+   * - SPEF of the routed design, one file for each corner
+     - ``jwg.slow.spef``, ``jwg.fast.spef``
+   * - SDC
+     - ``jwg.sdc``
+
+The flow has a single nominal RC model, so both SPEF files hold the same extraction and both Liberty
+views rest on it. Sign-off times the layout on its own extraction at maximum and minimum RC, so the
+views can differ from it on paths dominated by wire. Each Liberty view is written in a session of
+its own, because with both corners loaded the fast view took the slow clock-to-output times.
+``jwg.sdc`` holds the functional mode as the flow applied it, with propagated clocks. The shift mode
+is not written out as a view. The views have not been compared with sign-off timing.
 
 Software start
 ==============

@@ -518,9 +518,9 @@ netlist.
 Floorplan
 =========
 
-Data flows from west to east, so the outline is a 1.5:1 rectangle, wider than tall. The target is
-53% utilization on the routed design, taken on the area that the macros, their halos and the
-keep-out leave.
+Data flows from west to east, so the outline is a 1.5:1 rectangle, wider than tall. At RTL freeze
+it is 2,391 x 1,594 um (3,811,254 um2). The target is 53% utilization on the routed design, taken
+on the area that the macros, their halos and the keep-out leave.
 
 Outline
 -------
@@ -553,43 +553,43 @@ At ``NUM_SOURCES`` = 3 the ten macros cover 959,677 um2:
 
 With a 20 um halo around each, they block 1,281,000 um2. The keep-out takes 12% of the outline.
 
-The first estimate was made for four sources, from about 690,000 um2 of cells at 53% and
-1,673,000 um2 of macros and halos:
+The first outline, 2,250 x 1,500 um, was estimated for four sources and about 690,000 um2 of cells.
+At three sources the placed cells came to 998,000 um2 after scan replacement and repair and filled
+62.6% of its free rows before any clock tree (place-trial). The outline was then widened at 1.5:1 to
+2,430 x 1,620 um, where the same cells took 48.6% of the free rows and left room for the tree and
+the repair after it.
+
+At RTL freeze the outline is recomputed from the routed design at 2,430 x 1,620 um. The routed
+design of route-trial, with the buffer at every signal port that signoff-1 called for, holds
+1,047,707 um2 of cells without fill. That is 50.5% of the 2,074,076 um2 that the macros, halos and
+keep-out leave in that outline (floorplan check of place-trial). The area taken by the macros, their halos and the core insets is
+held at its value there, B, and the keep-out scales with the outline A:
 
 .. code-block:: text
 
-   A = (690,000 / 0.53 + 1,673,000) / (1 - 0.12) = 3,381,000 um2
+   B = 0.88 x 3,936,600 - 2,074,076 = 1,390,132 um2
+   A = (1,047,707 / 0.53 + B) / 0.88 = 3,826,000 um2
 
-which gave 2,250 x 1,500 um. At three sources the placed cells took 998,000 um2 in that outline after
-scan replacement and repair (place-trial), and they filled 62.6% of the free rows before any clock
-tree. The outline is therefore sized from the placed area. The placed cells are given 48.6% of the
-free rows, which leaves about 9% for the clock tree and the repair after it before the routed design
-reaches 53%.
+which is about 2,396 x 1,597 um at 1.5:1. Trial routings were made at 2,397 x 1,598 um and then at
+2,391 x 1,594 um for commit c7882a0. At 2,391 x 1,594 um the routed design took 1,044,249 um2 of
+cells on 1,971,951 um2 of free area (52.96%), and that size is the outline at freeze. In signoff-2,
+whose routing also repairs slew and load at global route, the routed design takes 1,049,737 um2 on
+the same free area (53.2%).
 
-The formula ignores the core inset (40 um on the south side, which holds the supply bus, and 10 um
-elsewhere) and the row ends cut at the halos. At this size they cost about 130,000 um2 of rows, since
-place-trial counted 2,053,000 um2 of rows where the formula leaves 2,183,000 um2. With that loss the
-outline area is
-
-.. code-block:: text
-
-   A = (998,000 / 0.486 + 1,281,000 + 130,000) / (1 - 0.12) = 3,937,000 um2
-
-which is 2,430 x 1,620 um at 1.5:1.
-
-This outline is not final either. At RTL freeze the outline is recomputed in the same way from the
-cell area of the first routed design, after scan, tree and repair, with the halo and row losses taken
-from the placed macros. Where the macro rows need more room than that outline leaves, the outline is
-widened to the rows and the extra room becomes halo, so utilization on the area left stays 53%.
+The macro rows fit this outline with every channel wider than 100 um (section Macro rows), so no
+room had to be made into halo.
 
 Keep-out
 --------
 
 The chip's clock synthesizer takes a square of 12% of the outline at the north-east corner. Its
-side is rounded up to the manufacturing grid, which gives 687.31 um (472,400 um2) at 2,430 x
-1,620 um, from x 1,742.69 to 2,430 and y 932.69 to 1,620. It carries a placement blockage and
-routing obstructions on every layer from Metal1 to TopMetal1. Rows and the power grid stop at its
-edge.
+side is rounded up to the manufacturing grid, which gives 676.28 um (457,355 um2), from x 1,714.72
+to 2,391 and y 917.72 to 1,594 um. It carries a placement blockage and routing obstructions on every
+layer from Metal1 to TopMetal1, and the power grid stops at its edge.
+
+The rows stop 1 um short of the keep-out, because a cell's n-well reaches past the cell boundary.
+Before that margin was added, the keep-out check on the GDS of the first routed design at this
+outline found the n-well of the fill cells along the west edge 0.08 um inside the keep-out.
 
 Macro rows
 ----------
@@ -603,20 +603,20 @@ row (3.78 um) grid, and the height left over in a column is shared out among its
 The west column holds six rows, from the south: waypoint table 0, sine tables 0 and 1, waypoint
 table 1, the code memory, waypoint table 2 and sine table 2. The row of two sine tables is the
 widest and spans x 30.24 to 883.68 um. The six rows hold 785.2 um of macro height, which leaves
-three channels of 225.2 um each. The middle column holds the three delay lines at x 903.84 to
-1,589.33 um, one to a row. The first two rows face a channel of 426.6 um, and the third faces the
-434.2 um up to the north core edge.
+three channels of 217.64 um each at the frozen outline. The middle column holds the three delay
+lines at x 903.84 to 1,589.33 um, one to a row. The first two rows face a channel of 415.27 um, and
+the third faces the 422.83 um up to the north core edge. These are the positions of the signoff-2
+floorplan.
 
-The middle column and its halo end at x 1,609.33 um, 133.4 um west of the keep-out. The keep-out
-side is 0.283 W, so the columns fit beside it in any outline at least 2,245 um wide, and the outline
-is not made narrower than that at freeze.
+The middle column and its halo end at x 1,609.33 um, 105.39 um west of the keep-out. The keep-out
+side is 0.283 W, so the columns fit beside it in any outline at least 2,245 um wide.
 
 Regions
 -------
 
 The region bounds are those of the floorplan check, which takes each column to the east halo of its
-macros. Utilization is the cell area placed in place-trial over the area that macros, halos and
-keep-out leave in the region.
+macros. Utilization is the placed cell area over the area that macros, halos and keep-out leave in
+the region, on the placed design of signoff-2.
 
 .. list-table::
    :header-rows: 1
@@ -625,38 +625,38 @@ keep-out leave in the region.
    * - Region
      - Extent (um)
      - Contents
-     - Placed (place-trial)
+     - Placed (signoff-2)
    * - West column
      - x 0 to 903.68
      - waypoint tables, sine tables and the code memory. NCOs, sine and cosine folds, chip
        generators, modulators, waypoint capture and step logic, code reader, epoch and satellite
        input registers
-     - 49.1% (341,263 of 695,144 um2)
+     - 52.3%
    * - Middle column
      - x 903.68 to 1,609.33
      - the delay lines. Delay pointers, read masks, pulse gates, satellite transit register
-     - 52.0% (294,542 of 566,962 um2)
+     - 54.1%
    * - South-east
-     - x 1,609.33 to 2,430, outside the keep-out
+     - x 1,609.33 to 2,391, outside the keep-out
      - noise unit, gain multipliers, summer and DAC register at the east pins, APB bridge,
        register decoder and BIST sequencer at the south pins
-     - 44.6% (362,125 of 811,970 um2)
+     - 47.0%
    * - Whole block
-     - 2,430 x 1,620
+     - 2,391 x 1,594
      -
-     - 48.1% (997,931 of 2,074,076 um2)
+     - 50.8%
 
-The check counts the free area inside the core (2,074,000 um2), while placement counts the rows
-(2,053,000 um2), so the same cells give 48.1% in one and 48.6% in the other. The south-east region
-includes the strip, 133.4 um wide, between the middle column and the keep-out.
+The south-east region includes the strip, 105.39 um wide, between the middle column and the
+keep-out. The check counts the free area inside the core (1,971,951 um2), while placement counts the
+rows, so the two give slightly different figures for the same cells.
 
 Regions are to be balanced on the routed design, each between 50 and 60% locally, by moving whole
 units along the data flow. The noise unit, the pulse gates and the register files are the ones that
-move. Before the tree the check accepts 44 to 60%, and the south-east sat close to that floor in
-place-trial. That run placed the cells with a global density of 0.62 and no region constraint, so
-the contents above are the intended assignment rather than a placed one. Where the gain multipliers
-and the macros' clock buffers meet, placement density is to be capped so the clock buffers find
-room. The flow does not yet set that cap.
+move. Before the tree the check accepts 44 to 60%. Placement runs at a global density of 0.62 with
+no region constraint, so the contents above are the intended assignment rather than a placed one.
+The floorplan check reads the placed design only, and the regions of the routed design have not
+been measured. Where the gain multipliers and the macros' clock buffers meet, placement density is
+to be capped so the clock buffers find room. The flow does not yet set that cap.
 
 Pins
 ----
@@ -672,8 +672,8 @@ Pins
    * - west
      - Metal3
      - 34
-     - ``epoch``, ``sat_tvalid`` and ``sat_tdata``, centred on the lowest west channel, y 267.96 to
-       323.40 at a pitch of 1.68 um
+     - ``epoch``, ``sat_tvalid`` and ``sat_tdata``, centred on the lowest west channel, y 264.18 to
+       319.62 at a pitch of 1.68 um
    * - east
      - Metal3
      - 33
@@ -682,18 +682,22 @@ Pins
    * - south
      - Metal2
      - 132
-     - clock, reset, test and APB pins, x 1,629.60 to 2,384.16 at a pitch of 5.76 um, east of the
+     - clock, reset, test and APB pins, x 1,629.60 to 2,321.28 at a pitch of 5.28 um, east of the
        middle column
 
-The pitch of 1.68 um is four routing tracks. No signal pin is on the north edge.
+The pitch of 1.68 um is four routing tracks. The south pitch is the widest whole number of sites
+that fits the pins between the middle column's halo and the east core edge, 20 um in from each. No
+signal pin is on the north edge.
 
 Power grid
 ==========
 
 The block uses Metal1 to TopMetal1. TopMetal2 belongs to the chip, whose straps feed each rail (VDD,
-VSS) at five taps, three on the south edge at x = W/8, 3W/8 and 5W/8 (303.75, 911.25 and 1,518.75
-um) and two on the west edge at y = H/4 and 3H/4 (405 and 1,215 um). Each tap is a block pin on
-TopMetal1, 20 um long.
+VSS) at five taps, three on the south edge at x = W/8, 3W/8 and 5W/8 (298.875, 896.625 and
+1,494.375 um) and two on the west edge at y = H/4 and 3H/4 (398.5 and 1,195.5 um). Each tap is a
+block pin on TopMetal1. A south tap is 20 x 13.51 um on its bar of the south bus, VDD centred at
+y 8.395 um and VSS at y 23.545 um. A west tap is 12 x 20 um on its strap of the west bus, VDD
+centred at x 16.08 um and VSS at x 31.08 um.
 
 .. list-table::
    :header-rows: 1
@@ -718,8 +722,9 @@ TopMetal1, 20 um long.
      - vertical
      - 8.0
      - 65.6 for each pair
-     - VDD and VSS pairs 4.0 um apart, one pair centred on the narrowest piece of row, 26 pairs
-       west of x 1,742.69
+     - VDD and VSS pairs 4.0 um apart, one pair centred on the narrowest piece of row, 26 pairs up
+       to the keep-out. The VSS strap of the last pair lies under the keep-out's west edge and
+       stops south of it.
    * - TopMetal1
      - vertical
      - 8.0
@@ -736,9 +741,11 @@ TopMetal1, 20 um long.
      - one pair
      - south bus between the die and core edges, VDD outside and VSS inside, carrying the south taps
 
-The Metal5 straps lie midway between rails because a strap over a rail would block that rail's via
-stack to TopMetal1. Every TopMetal1 strap runs down to its own bar of the south bus. A VDD strap
-east of the west bus passes under the VSS bar on a Metal5 jumper.
+The strap counts are those of the signoff-2 layout. The Metal5 straps lie midway between rails
+because a strap over a rail would block that rail's via stack to TopMetal1. Every TopMetal1 strap
+runs down to its own bar of the south bus. A VDD strap east of the west bus passes under the VSS bar
+on a Metal5 jumper, and the bus joins straps through the grid's multi-cut via arrays, because a
+single cut breaks the minimum-cut rule on wires this wide.
 
 The Metal5 straps also cross the macros' Metal4 supply pins, which connect ``VDD!`` and
 ``VDDARRAY!`` to VDD and ``VSS!`` to VSS. The macros block Metal1 to Metal4, so straps over them are
@@ -748,35 +755,145 @@ change is therefore followed by a routing and a timing run.
 The limit is 2% static drop per rail at 1.2 times the power-virus current. Static drop scales with
 current, so at the virus current the limit is 2% / 1.2 = 1.667%, taken as 1.66%, which is 19.9 mV
 at 1.2 V. The region south of the keep-out, where the summer meets the DAC edge, is farthest from
-every tap. The grid is twice as dense there and the summer is kept compact. No drop analysis has
-been run yet.
+every tap. The grid is twice as dense there and the summer is kept compact.
+
+signoff-1 measured the drop at the power-virus workload and the typical corner, on the outline of
+2,430 x 1,620 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 1.2 V
+     - Location
+   * - VDD
+     - 3.76 mV
+     - 0.31%
+     - east edge south of the keep-out, about x 2,400, y 435 um
+   * - VSS
+     - 3.21 mV
+     - 0.27%
+     - east edge south of the keep-out, about x 2,400, y 435 um
+
+``make ir-map`` draws a map of each rail from the sign-off results. The drop at the frozen outline
+comes from signoff-2, which has not yet given its results.
 
 Clock tree
 ==========
 
-``clk`` enters on the south edge. A buffered trunk runs to the die centre, and a balanced
-distribution on Metal4 and Metal5, at double width and spacing, reaches each channel, where clusters
-of at most eight sinks are driven. Insertion delay is at most 3.0 ns, to balance with the satellite
-generator, and skew at most 0.6 ns at the slow corner. Both are measured over every sink of the
-tree, macro clock pins included, by a project script. The macro clock pins are scheduled up to 0.25
-ns early, which leaves the flip-flops 0.35 ns of skew. ``scan_en`` has its own buffer tree.
+``clk`` enters on the south edge at x 1,629.60 um. Its trunk is a chain of ``sg13g2_buf_16``
+buffers at most 250 um apart, running north from the pin and then west to the trunk end. The die
+centre lies in a delay line, so the trunk ends at the nearest row south of the centre that is clear
+of every macro and its halo. The trunk nets are routed on Metal4 and Metal5 at double width and
+spacing, and repair leaves them alone. Below the trunk the tree is balanced to clusters of at most
+eight sinks, and every clock net above the leaves keeps to Metal4 and Metal5. A clock net that
+drives registers straight from a port or a clock gate gets one buffer of its own. ``scan_en`` has
+its own buffer tree, built by the design repair after the tree.
+
+Insertion delay is at most 3.0 ns, to balance with the satellite generator, and skew at most 0.6 ns
+at the slow corner. Both are measured over every sink of the tree, macro clock pins included, by a
+project script on the routed layout. The macro clock pins may be scheduled up to 0.25 ns early,
+which leaves the flip-flops 0.35 ns of skew. After the tree, a macro whose clock pins lead the
+register mean by more than 0.15 ns gets a buffer in front of them, because the routed tree reaches
+the macros about 0.06 ns earlier than the estimate at that point. Without that buffer the code
+memory was clocked 0.275 ns early in route-trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sinks (macro clock pins)
+     - Insertion delay (ns)
+     - Skew (ns)
+   * - route-trial, 2,430 x 1,620 um
+     - 8,338 (26)
+     - 2.185
+     - 0.274
+   * - signoff-2, 2,391 x 1,594 um
+     - 8,338 (26)
+     - 2.132
+     - 0.234
+
+On the signoff-2 layout the macro clock pins lead the register mean by 0.016 to 0.140 ns.
 
 Flow
 ====
 
 Synthesis keeps every register. The back end then runs these stages, each saving a database:
 
-#. floorplan, macro and pin placement by query
+#. floorplan, with macro and pin placement by query
 #. scan replacement
 #. power grid
-#. global placement, scan stitching by location, repair and detailed placement
-#. clock tree, constraint re-read and repair
-#. global and detailed routing, fill
-#. GDS merge and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC)
+#. placement: global placement, scan stitching by location, a buffer at every signal port, repair
+   and detailed placement
+#. clock tree, a re-read of the constraints with propagated clocks, and repair of design rules,
+   setup and hold
+#. routing: global route, repair of slew, load, setup and hold on the global route's wires, antenna
+   repair, fill cells, detailed route
+#. final: netlist, DEF, LEF abstract, SDC and SPEF, the GDS merge, and one Liberty view for each
+   corner, each written in a session of its own
 
-The flow has been run through placement (place-trial). The clock tree and the later stages are not
-built yet. On every landing CI runs the sign-off command's lock, design and bench checks and the
-flow through global placement, and equivalence then compares that netlist with the RTL. The full
-rebuild from a clean checkout to GDS and sign-off runs outside CI. The level name is ``jwg``, and
-its limits are locked in ``signoff/jwg.limits.toml``. The tools that run each step are listed in
-``tools/``.
+The fill is fill cells alone, because the decap cells break rule M1.b. Slew and load are repaired at
+global route with a margin of 20%, because after a repair at placement alone the extracted wires of
+long nets came out up to 18% over the Liberty limits.
+
+The project's own checks cover what the sign-off command does not measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 20 16
+
+   * - Check
+     - Target
+     - Input
+     - Make target
+   * - floorplan and scan
+     - utilization per region, keep-out, pin sides and layers, macro orientation, halos and
+       channels, supply taps, routing layers, chains
+     - placed design
+     - ``check-floorplan``
+   * - clock tree
+     - insertion delay at most 3.0 ns and skew at most 0.6 ns over every sink
+     - routed layout and its SPEF
+     - ``clock-check``
+   * - scan shift
+     - a pattern shifts through every chain
+     - final netlist
+     - ``scan-check``
+   * - four-state reset
+     - no control output unknown after reset
+     - RTL
+     - ``xcheck``
+   * - keep-out
+     - no shape in the keep-out, no TopMetal2 or TopVia2, outline 1.5:1
+     - final GDS
+     - ``check-keepout``
+   * - IR drop
+     - worst static drop per rail at most 1.66%
+     - sign-off results
+     - ``ir-map``
+
+``make signoff`` builds every stage from a clean checkout to the GDS and the hand-off views, runs
+the sign-off command on that layout, and then runs every check above. On every landing CI runs the
+sign-off command's lock, design, bench, coverage and mutant groups, the four-state reset check, the
+flow through placement, equivalence of the placed netlist with the RTL, the sign-off command's
+early check on the placed DEF and the floorplan check. The level name is ``jwg``, and its limits
+are locked in ``signoff/jwg.limits.toml``. The tools that run each step are listed in ``tools/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3c4f0ff ("Refuse BIST_START while a source drains"). From there on a
+change to the RTL needs a reason from a report, a review or a failing test. The outline was
+recomputed at the freeze (section Outline).
+
+Runs
+----
+
+route-trial took the flow through the clock tree, routing and the GDS at 2,430 x 1,620 um.
+signoff-1, the first whole sign-off run, took that layout through the sign-off command. Of its
+checks 26 passed, and structure, crossings, electrical (a buffer missing at the signal ports) and
+the run record failed. The causes and fixes are in the run record of signoff-1. signoff-2 takes the
+frozen outline through the whole sign-off and has not yet given a verdict, so the design is not
+signed off.
