@@ -69,10 +69,15 @@ signoff:
 	$(MAKE) --no-print-directory final THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/jwg.toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-check scan-check xcheck ir-map check-floorplan check-keepout; do \
+	for check in clock-check scan-check xcheck ir-map check-floorplan check-routed check-keepout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
 # keep-out, TopMetal2 and outline ratio on the final GDS
 check-keepout: $(BUILD)/final/jwg.final.gds
 	$(PYTHON_EXE) scripts/check_keepout.py $<
+
+# floorplan, utilization and scan targets on the routed design
+check-routed: $(BUILD)/final/jwg.final.def
+	CHECK_ROUTED=1 CHECK_DEF=$< CHECK_CHAINS=$(BUILD)/scan_chains.tsv \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_routed.txt; exit $${PIPESTATUS[0]}

@@ -26,7 +26,8 @@ def main():
         return 1
     width = outline.width() * layout.dbu
     height = outline.height() * layout.dbu
-    side = math.sqrt(options.share * width * height)
+    # rounded up to the manufacturing grid of 5 nm, as the floorplan does
+    side = math.ceil(math.sqrt(options.share * width * height) / 0.005 - 1e-6) * 0.005
     keepout = db.DBox(outline.right * layout.dbu - side, outline.top * layout.dbu - side,
                       outline.right * layout.dbu, outline.top * layout.dbu).to_itype(layout.dbu)
     failed = False
