@@ -53,7 +53,7 @@ early: $(BUILD)/place.def
 	signoff run signoff/jwg.toml --early $(BUILD)/place.def
 
 # picture of the latest layout for the README
-LAYOUT_PICTURE_DEF ?= $(BUILD)/place.def
+LAYOUT_PICTURE_DEF ?= $(BUILD)/final/jwg.final.def
 doc/layout.png: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT_PICTURE_DEF) PICTURE_PNG=$@ PICTURE_SUPPLY=0 PICTURE_WIDTH=800 \
 	  $(PICTURE) flow/picture.tcl > $(BUILD)/logs/readme_picture.log 2>&1
