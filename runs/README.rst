@@ -47,3 +47,23 @@ standard-cell area in um2 without macros.
      - 0 router markers
      - 1,038,013
      - route-trial.rst
+   * - signoff-1
+     - c88d3fb
+     - whole sign-off run (2,430 x 1,620 um)
+     - +0.870
+     - 0
+     - +0.047
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,037,942
+     - signoff-1.rst
+   * - signoff-2
+     - 7000a41
+     - whole sign-off run at freeze (2,391 x 1,594 um), SIGNOFF PASS
+     - +0.810
+     - 0
+     - +0.076
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,049,835
+     - signoff-2.rst
