@@ -178,10 +178,10 @@ all:
      - 12 x 20, x 25.08 to 37.08
 
 The block's own grid is held to 1.66% static drop per rail (19.9 mV at 1.2 V) at the power-virus
-current, from the taps to the cells. The chip's drop to the taps comes on top of that. signoff-1,
-on the earlier outline of 2,430 x 1,620 um, measured 3.76 mV (0.31%) on VDD and 3.21 mV (0.27%) on
-VSS at the power-virus workload and the typical corner, both worst at the east edge south of the
-keep-out. The drop at the frozen outline is not yet reported.
+current, from the taps to the cells. The chip's drop to the taps comes on top of that. signoff-2,
+on the frozen outline, measured 3.58 mV (0.30%) on VDD and 3.33 mV (0.28%) on VSS at the
+power-virus workload and the typical corner, both worst at the east edge south of the keep-out
+(about x 2,380, y 450 um). The maps are in ``doc/ir/``.
 
 Keep-out
 ========

@@ -757,8 +757,8 @@ current, so at the virus current the limit is 2% / 1.2 = 1.667%, taken as 1.66%,
 at 1.2 V. The region south of the keep-out, where the summer meets the DAC edge, is farthest from
 every tap. The grid is twice as dense there and the summer is kept compact.
 
-signoff-1 measured the drop at the power-virus workload and the typical corner, on the outline of
-2,430 x 1,620 um:
+signoff-2 measured the drop at the power-virus workload and the typical corner, on the frozen
+outline of 2,391 x 1,594 um:
 
 .. list-table::
    :header-rows: 1
@@ -768,16 +768,17 @@ signoff-1 measured the drop at the power-virus workload and the typical corner, 
      - Share of 1.2 V
      - Location
    * - VDD
-     - 3.76 mV
-     - 0.31%
-     - east edge south of the keep-out, about x 2,400, y 435 um
+     - 3.58 mV
+     - 0.30%
+     - east edge south of the keep-out, about x 2,380, y 446 um
    * - VSS
-     - 3.21 mV
-     - 0.27%
-     - east edge south of the keep-out, about x 2,400, y 435 um
+     - 3.33 mV
+     - 0.28%
+     - east edge south of the keep-out, about x 2,380, y 465 um
 
-``make ir-map`` draws a map of each rail from the sign-off results. The drop at the frozen outline
-comes from signoff-2, which has not yet given its results.
+signoff-1 had measured 3.76 mV and 3.21 mV at the same places on the earlier outline.
+
+``make ir-map`` draws a map of each rail from the sign-off results into ``doc/ir/``.
 
 Clock tree
 ==========
@@ -894,6 +895,7 @@ Runs
 route-trial took the flow through the clock tree, routing and the GDS at 2,430 x 1,620 um.
 signoff-1, the first whole sign-off run, took that layout through the sign-off command. Of its
 checks 26 passed, and structure, crossings, electrical (a buffer missing at the signal ports) and
-the run record failed. The causes and fixes are in the run record of signoff-1. signoff-2 takes the
-frozen outline through the whole sign-off and has not yet given a verdict, so the design is not
-signed off.
+the run record failed. The causes and fixes are in the run record of signoff-1. signoff-2 took the
+frozen outline through the whole sign-off and gave SIGNOFF PASS with 29 checks passed. The project's
+own floorplan check on the routed design still finds the south-east region at 48.2% of its free area,
+under the 50 to 60% of this plan, so the design as a whole is not signed off until that is mended.

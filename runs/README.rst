@@ -67,3 +67,13 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,049,835
      - signoff-2.rst
+   * - region-fence
+     - fb0a1fe (trial, dropped)
+     - placement with the pulse gates fenced south-east
+     - -0.255
+     - -0.488
+     - not timed
+     - n/a
+     - n/a
+     - 998,372
+     - region-fence.rst
