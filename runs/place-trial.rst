@@ -54,3 +54,9 @@ Regions, from the floorplan check on the placed DEF:
 The 16 clk chains hold 519 or 520 flip-flops and the apb_pclk chain 94. Equivalence of the placed netlist with the
 RTL (scan enable held low) was proved. Not judged here: the clock tree, hold after the tree, routing and IR drop.
 About 5,900 buffers come from repair of the reset and scan nets and long wires; they are not yet reviewed.
+
+The flow and its checks were each seen to fail once on a bad input: a false path to a pin that does not exist and a
+missing DAC output delay (33 unconstrained endpoints) stop the place stage, a dropped ``VDDARRAY!`` connection stops
+the grid stage ("13 supply pins are on no net"), a macro turned to R90 stops the floorplan stage, and the floorplan
+check fails on a DEF with a macro in R90 ("placed in R90") and on one with a cell moved into the keep-out ("instance
+_2838_ lies in the keep-out").
