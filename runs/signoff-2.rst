@@ -61,3 +61,48 @@ The project's own checks on the same layout: clock tree, scan shift through all 
 check, the keep-out and TopMetal2 check on the GDS and the floorplan check on the placed design pass. The floorplan
 check on the routed design fails on one item, the south-east region at 48.2% against 50 to 60%, which stands in
 ``signoff/pending``.
+
+The same layout was then taken through ``make signoff`` from the committed files, which recompared the figures with
+``runs/signoff.csv``. Excerpt of its summary:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  bench        16 of 16 items passed, 21 s
+   PASS  placement    3 of 3 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 60 s
+   PASS  coverage     3 of 3 items passed, 60 s
+   PASS  antenna      1 of 1 items passed, 90 s
+   PASS  grid         7 of 7 items passed, 131 s
+   PASS  electrical   19 of 19 items passed, 142 s
+   PASS  parasitics   3 of 3 items passed, 144 s
+   PASS  corners      12 of 12 items passed, 150 s
+   PASS  slack        36 of 36 items passed, 152 s
+   PASS  crossings    6 of 6 items passed, 154 s
+   PASS  equiv        6 of 6 items passed, 176 s
+   PASS  macros       19 of 19 items passed, 187 s
+   PASS  mutants      2 of 2 items passed, 256 s
+   PASS  gatesim      24 of 24 items passed, 275 s
+   PASS  clocks       16 of 16 items passed, 313 s
+   PASS  exceptions   3 of 3 items passed, 313 s
+   PASS  sdc          23 of 23 items passed, 314 s
+   PASS  constrained  19 of 19 items passed, 315 s
+   PASS  power        4 of 4 items passed, 548 s
+   PASS  routing      6 of 6 items passed, 667 s
+   PASS  ir           2 of 2 items passed, 713 s
+   PASS  lvs          13 of 13 items passed, 946 s
+   PASS  rtl          7 of 7 items passed, 1108 s
+   PASS  drc          3 of 3 items passed, 2003 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS jwg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL south-east utilization 48.2% (359743 um2 of cells on 746116 um2 left by macros, halos and keep-out), outside 50.0 to 60.0%
+
+Of the project's own checks that followed it, only the floorplan check on the routed design failed, on the
+south-east region (48.2%).
