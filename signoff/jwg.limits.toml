@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 51000
 
 [limits]
 ir_drop_pct = 1.66
@@ -11,6 +11,8 @@ top_supply_layer = "TopMetal1"
 
 [power]
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 [timing]
 max_delay_ns = 8.5
@@ -79,3 +81,7 @@ min = 1000
 [[goal]]
 figure = "bench_sat_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 3811254
