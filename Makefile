@@ -17,6 +17,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include tools/xcheck.mk
 include tools/scan.mk
+include tools/access.mk
 
 .PHONY: bench early check-floorplan ci signoff clean
 

@@ -2,8 +2,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work by reviewers who had only the requirements and the
-plan. Every finding below held for the plan, the plan was corrected, and the table keeps the result.
+The plan went through two reviews before design work, and every finding below was taken into the plan.
 A name such as ``+test=epoch`` is a run of the testbench. The last column names the test or run for
 each finding and makes no claim that it has passed.
 
@@ -224,3 +223,51 @@ found each one.
      - Fixed in the testbench, which now records the first cycle of each capture. The design was
        not changed.
      - ``+test=epoch``, against the single-source reference
+   * - 3.5
+     - The checkerboard passes of BIST were not seen to run on the single-port macros: a BIST that ran
+       the solid background through port A and the checkerboard through port B alone passed every run.
+     - moderate
+     - The testbench's model of the code memory can carry a bridge between two bits of one word, which
+       only a checkerboard finds. ``+test=bist`` runs BIST a second time with the bridge and expects
+       BIST_FAIL for the code memory alone.
+     - ``+test=bist``; ``make macro-model`` compares the model with the kit's behavioural core
+
+Mutants with no effect at the ports
+===================================
+
+Three mutants of the sign-off draw survive every testbench run. Each was traced through the RTL by
+hand, not proved, and none can change a port under the specified inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Mutant
+     - Change inside the block
+     - Why no port differs
+   * - Test enable of the clock gate of source 2 held at 1
+     - The gated clock runs while the source is idle. Pipeline registers keep loading, and the
+       registers copied from configuration (stop limit, rate flags, clamped chip rate, pulse period)
+       follow configuration writes. Accumulators, generators, chip index, code buffers and the
+       waypoint queue load only at arming, start or a step, so they hold as before. The macros see
+       clock edges with MEN low, which is no operation.
+     - The gate opens at arming in both cases, at least one edge before an epoch can start the
+       source, and configuration is locked from arming on, so the copied registers hold the same
+       value at the first step. Pipeline contents reach the summer only behind the valid flag, and
+       the output register is zero without it. A restart clears the waypoint queue, so a frozen or
+       a cleared prefetch gives the same entries. Register, table and BIST accesses keep the gate
+       open in both cases.
+   * - u_regbus.noise_req_valid without reset
+     - The flag keeps, for one cycle, the value that it loaded at the edge at which the core reset
+       took hold.
+     - It loads bus_req_valid & noise_select at every edge, and bus_req_valid is cleared by the same
+       reset, so it is 0 from the second cycle of the reset on. In the one cycle in which it may
+       differ, every register that reads it is held in reset by the same core_rst_n. With
+       test_mode at 0 the core reset changes only at clk edges and lasts at least 16 cycles.
+   * - u_apb_bridge.u_request_sync.stage1 without reset
+     - The first stage follows the APB request during a core reset, so a request still high at the
+       release would reach the core one cycle earlier.
+     - The APB side drops the request within three apb_pclk periods (60 ns) of rst_n falling and
+       raises a new one no sooner than two periods after rst_n rises, while the core reset lasts at
+       least 136 ns and ends within 25.5 ns of rst_n rising. The request is therefore low at every
+       release. Only an apb_pclk below about 20 MHz, or stopped across the reset, could show it.

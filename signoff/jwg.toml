@@ -31,6 +31,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/jwg_fault_pkg.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"

@@ -2,6 +2,10 @@ package jwg_bench_pkg;
   import jwg_tb_pkg::*;
   import jwg_model_pkg::*;
 
+  // both packages define these, and the bench means its own
+  import jwg_tb_pkg::MAX_SOURCES;
+  import jwg_tb_pkg::lfsr_step;
+
 class jwg_bench;
   virtual jwg_tb_if pins;
 
@@ -750,11 +754,19 @@ class jwg_bench;
     clk_wait(200);
   endtask
 
+  // power window of the virus run, in ns of simulation time
+  longint virus_start_ns = -1;
+  longint virus_end_ns = -1;
+
   task run_virus();
     noise_config_t noise;
     waypoint_t entries[$];
     longint e;
+    int window = 2800;
+    void'($value$plusargs("virus_cycles=%d", window));
     sat_mode = SAT_FULL_SCALE;
+
+    // dwell 1 and a loop back to the start keep the sequencer reading its table in every cycle
     for (int i = 0; i < 16; i++)
       entries.push_back(waypoint(16'hFFFF, 9'((i * 149 + 37) % 512), 32'd1, 1'b0, i == 15));
     for (int k = 0; k < num_sources; k++) begin
@@ -785,7 +797,17 @@ class jwg_bench;
     epoch_after_arming(e);
     clk_wait(100);
     check_status_with_model();
-    wait_until_cycle(e + 4000);
+
+    // The window opens once the longest delay has filled, so no delayed sample is still zero.
+    // Nothing is written to the design inside it.
+    wait_until_cycle(e + 600);
+    virus_start_ns = longint'($realtime);
+    $display("FIGURE virus_start_ns %0d", virus_start_ns);
+    wait_until_cycle(e + 600 + window);
+    virus_end_ns = longint'($realtime);
+    $display("FIGURE virus_end_ns %0d", virus_end_ns);
+    check_status_with_model();
+    clk_wait(100);
   endtask
 
   task run_bist();
@@ -845,6 +867,24 @@ class jwg_bench;
     arm_source(1);
     stop_source(1);
     read_check(STATUS_ADDR, 32'h0000_0004);
+
+    // Two adjacent bits of one code memory word are bridged in the macro's model. Only the
+    // checkerboard pass through port A can see that, and no other macro may fail.
+    jwg_fault_pkg::code_bridge = 1'b1;
+    write_ok(CTRL_ADDR, 32'h1);
+    start = cycle;
+    finish = -1;
+    while (finish < 0 && cycle < start + 26000) begin
+      clk_wait(400);
+      read_ok(STATUS_ADDR, status);
+      if (!status[STATUS_BIST_RUNNING]) finish = cycle;
+    end
+    jwg_fault_pkg::code_bridge = 1'b0;
+    check(finish >= 0, "BIST with a bridged code memory word never finished");
+    check(status[STATUS_BIST_DONE] && status[STATUS_BIST_FAIL],
+          $sformatf("STATUS %08h after BIST with a bridged code memory word", status));
+    read_check(BIST_FAIL_ADDR, 32'h1 << (3 * num_sources));
+    forget_tables();
   endtask
 
   // two tones, one with random chips, and the noise unit for the reset runs

@@ -35,7 +35,7 @@ module jwg_tb;
 
   // clocks
   initial begin
-    real period_ns = 8.51;
+    static real period_ns = 8.51;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) pins.clk = ~pins.clk;
   end
@@ -64,7 +64,7 @@ module jwg_tb;
   end
 
   initial begin : watchdog
-    longint limit_us = 3000;
+    static longint limit_us = 3000;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     bench.fail("watchdog expired");
