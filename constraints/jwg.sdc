@@ -50,6 +50,13 @@ if {$shift} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# design rules
+# data transitions are held to 1.2 ns at every corner, and the clock network to 0.25 ns, which keeps the clock
+# pins inside the typical corner's 150 ps once scaled. the fanout limit repeats the cells' own.
+set_max_transition 1.2 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+set_max_fanout 8 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk apb_pclk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
