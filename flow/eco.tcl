@@ -13,9 +13,16 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules -for_timing
 
 # slew and load repair on the routed database
-remove_fillers
+# the fill comes out and the decap cells stay, since remove_fillers would take both
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
+# setup is repaired once more on the extracted wires, for the few paths that detailed routing made longer
+repair_timing -setup -setup_margin 0.1
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -1,36 +1,167 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage eco
-set_wire_parasitics
 set ::clock_tree_built 1
+set ::env(JWG_MODE) func
 read_constraints
 
 set final [file join $results final]
 file mkdir $final
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# layout and netlist
+# layout and netlists
 write_def [file join $final $design.final.def]
 write_verilog [file join $final $design.final.v]
 write_verilog -include_pwr_gnd [file join $final $design.final.pg.v]
-write_abstract_lef -bloat_occupied_layers [file join $final $design.lef]
-write_sdc [file join $final $design.sdc]
 
-# parasitics
-# the platform's rules hold a single nominal model, so both corners get the same extraction
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rules
-foreach corner {slow fast} {
-  write_spef [file join $final $design.$corner.spef]
+# logic netlist
+set physical_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {$type in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* $type]} {
+    lappend physical_masters [$master getName]
+  }
 }
+set physical_masters [lsort -unique $physical_masters]
+set logic_netlist [file join $final $design.final.logic.v]
+write_verilog -remove_cells $physical_masters $logic_netlist
+set source [open $logic_netlist]
+set text [read $source]
+close $source
+foreach master $physical_masters {
+  if {[string first "$master " $text] >= 0} {
+    error "$logic_netlist still holds instances of $master"
+  }
+}
+puts "logic netlist without [llength $physical_masters] physical-only cells: [join $physical_masters {, }]"
+
+# keep-out
+# it is the only obstruction that belongs to no instance
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction getInstance] ne "NULL"} {
+    continue
+  }
+  set box [$obstruction getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {![llength $keepout]} {
+    set keepout $corners
+  } elseif {$corners ne $keepout} {
+    error "obstructions without an instance differ: $keepout and $corners"
+  }
+}
+set die [$block getDieArea]
+if {![llength $keepout] || [lindex $keepout 2] != [$die xMax] || [lindex $keepout 3] != [$die yMax]} {
+  error "no keep-out at the north-east corner of the die"
+}
+lassign $keepout keepout_x0 keepout_y0
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+
+# abstract
+# the obstructions of every layer end at the keep-out, which the chip fills with its own macro. each layer is
+# blocked over the rest of the die as a south band below the keep-out and a west part beside it.
+proc lef_number {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+set lef_file [file join $final $design.lef]
+write_abstract_lef -bloat_occupied_layers $lef_file
+set source [open $lef_file]
+set lines [split [string trimright [read $source] \n] \n]
+close $source
+set die_rect [list 0.000 0.000 [lef_number $die_x1] [lef_number $die_y1]]
+set south_band "RECT 0.000 0.000 [lef_number $die_x1] [lef_number $keepout_y0] ;"
+set west_part "RECT 0.000 [lef_number $keepout_y0] [lef_number $keepout_x0] [lef_number $die_y1] ;"
+set edited {}
+set in_obstructions 0
+set replaced 0
+foreach line $lines {
+  set words [string trim $line]
+  if {$words eq "OBS"} {
+    set in_obstructions 1
+  } elseif {$in_obstructions && $words eq "END"} {
+    set in_obstructions 0
+  } elseif {$in_obstructions && [string match "RECT *" $words]} {
+    set rect [lmap value [lrange $words 1 4] {format %.3f $value}]
+    if {$rect ne $die_rect} {
+      error "the abstract blocks $rect, which is not the whole die"
+    }
+    lappend edited "     $south_band" "     $west_part"
+    incr replaced
+    continue
+  }
+  lappend edited $line
+}
+if {!$replaced} {
+  error "the abstract has no obstruction to cut at the keep-out"
+}
+set target [open $lef_file w]
+puts $target [join $edited \n]
+close $target
+
+# nothing of the abstract may reach into the keep-out, and every blocked layer must cover the rest of the die
+set keepout_microns [lmap value $keepout {expr {$value / double($dbu)}}]
+lassign $keepout_microns kx0 ky0 kx1 ky1
+set blocked_area {}
+set section ""
+set layer ""
+foreach line $edited {
+  set words [string trim $line]
+  if {[regexp {^PIN (\S+)} $words -> name]} {
+    set section "pin $name"
+  } elseif {$words eq "OBS"} {
+    set section obstruction
+  }
+  regexp {^LAYER (\S+) ;} $words -> layer
+  if {![regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $words -> x0 y0 x1 y1]} {
+    continue
+  }
+  if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
+    error "$section on $layer reaches into the keep-out: $x0 $y0 $x1 $y1"
+  }
+  if {$section eq "obstruction"} {
+    if {![dict exists $blocked_area $layer]} {
+      dict set blocked_area $layer 0.0
+    }
+    dict set blocked_area $layer [expr {[dict get $blocked_area $layer] + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+}
+set open_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu - ($kx1 - $kx0) * ($ky1 - $ky0)}]
+dict for {layer area} $blocked_area {
+  if {abs($area - $open_area) > 1.0} {
+    error "the abstract blocks [format %.1f $area] um2 on $layer, not the [format %.1f $open_area] um2 outside the keep-out"
+  }
+}
+puts "abstract blocks [dict size $blocked_area] layers outside the keep-out [join [lmap value $keepout_microns {format %.3f $value}]]"
 
 # constraints for the timing views
-# the driving cells name the slow library and would be counted into every arc of the view
-set source [open $::env(SDC_FILE)]
-set view_sdc [open [file join $final $design.views.sdc] w]
-foreach line [split [read $source] \n] {
-  if {![string match "set_driving_cell *" [string trim $line]]} {
-    puts $view_sdc $line
+# the clock ports lose their driving cell, because the model would add its delay to every arc. the other drivers
+# and loads stay.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend clock_ports [get_full_name $port]
   }
+}
+set source [open $::env(SDC_FILE)]
+set view_sdc [open [file join $results views.sdc] w]
+foreach line [split [read $source] \n] {
+  if {[string match "set_driving_cell *" [string trim $line]] && [regexp {\[get_ports \{?([^\]\}]*)\}?\]} $line -> ports]} {
+    set clocks 0
+    foreach port $ports {
+      if {$port in $clock_ports} {
+        incr clocks
+      }
+    }
+    if {$clocks == [llength $ports]} {
+      continue
+    }
+    if {$clocks} {
+      error "a driving cell is set on clock and data ports at once: $line"
+    }
+  }
+  puts $view_sdc $line
 }
 close $source
 close $view_sdc

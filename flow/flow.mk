@@ -14,7 +14,7 @@ export THREADS
 stage_inputs_floorplan = flow/setup.tcl flow/floorplan.tcl $(NETLIST)
 stage_inputs_scan = flow/setup.tcl flow/scan.tcl $(BUILD)/floorplan.odb
 stage_inputs_pdn = flow/setup.tcl flow/pdn.tcl $(BUILD)/scan.odb
-stage_inputs_place = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(BUILD)/pdn.odb $(SDC_FILE)
+stage_inputs_place = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/buffer_trees.tcl $(BUILD)/pdn.odb $(SDC_FILE)
 
 .PHONY: floorplan scan pdn place check-floorplan FORCE
 
@@ -60,13 +60,19 @@ stage_inputs_route = flow/setup.tcl flow/route.tcl $(BUILD)/cts.odb $(SDC_FILE)
 stage_inputs_eco = flow/setup.tcl flow/eco.tcl $(BUILD)/route.odb $(SDC_FILE)
 stage_inputs_final = flow/setup.tcl flow/final.tcl $(BUILD)/eco.odb $(SDC_FILE)
 FINAL_DIR = $(BUILD)/final
+FINAL_CORNERS = slow typ fast
+FINAL_MODES = func shift
+FINAL_LAYOUT = jwg.final.def jwg.lef jwg.final.v jwg.final.logic.v jwg.final.pg.v
+FINAL_VIEWS = $(FINAL_LAYOUT) jwg.final.gds jwg.sdc $(FINAL_CORNERS:%=jwg.%.spef) $(FINAL_CORNERS:%=jwg_%.lib) \
+  $(FINAL_MODES:%=jwg.%.sdc)
 
 .PHONY: cts route eco final clock-check
 
 cts: $(BUILD)/cts.odb $(BUILD)/cts.png
 route: $(BUILD)/route.odb $(BUILD)/route.png
 eco: $(BUILD)/eco.odb
-final: $(FINAL_DIR)/jwg.final.def $(FINAL_DIR)/jwg.final.gds $(FINAL_DIR)/jwg_slow.lib $(FINAL_DIR)/jwg_fast.lib
+final: $(addprefix $(FINAL_DIR)/,$(FINAL_VIEWS))
+	@ls -l $^
 
 $(BUILD)/cts.sum: FORCE | $(BUILD)/place.odb
 $(BUILD)/route.sum: FORCE | $(BUILD)/cts.odb
@@ -75,15 +81,38 @@ $(BUILD)/final.sum: FORCE | $(BUILD)/eco.odb
 
 $(BUILD)/cts.png $(BUILD)/route.png: PICTURE_SUPPLY = 0
 
-# the final stage writes the DEF, netlists, abstract, constraints and parasitics beside its database
-$(FINAL_DIR)/jwg.final.def: $(BUILD)/final.odb
+# the final stage writes the DEF, the netlists, the abstract and the constraints of the timing views beside its
+# database
+$(addprefix $(FINAL_DIR)/,$(FINAL_LAYOUT)) $(BUILD)/views.sdc: $(BUILD)/final.odb
 	@test -s $@
 
+# parasitics of the three RC corners
+# the extraction runs in OpenROAD, with the engine and rules of sign-off (tools/README.rst)
+$(FINAL_CORNERS:%=$(FINAL_DIR)/jwg.%.spef) &: $(FINAL_DIR)/jwg.final.def flow/extract.tcl
+	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/extract.time $(OPENROAD) flow/extract.tcl 2>&1 \
+	  | tee $(BUILD)/logs/extract.log
+	@cat $(BUILD)/logs/extract.time
+
 # each timing view is written in a session of its own
-$(FINAL_DIR)/jwg_%.lib: $(BUILD)/final.odb flow/views.tcl
+$(FINAL_CORNERS:%=$(FINAL_DIR)/jwg_%.lib): $(FINAL_DIR)/jwg_%.lib: $(BUILD)/final.odb $(FINAL_DIR)/jwg.%.spef \
+    $(BUILD)/views.sdc flow/views.tcl
 	set -o pipefail; VIEW_CORNER=$* $(STAGE_TIME) -o $(BUILD)/logs/views_$*.time $(PNR) flow/views.tcl 2>&1 \
 	  | tee $(BUILD)/logs/views_$*.log
 	@cat $(BUILD)/logs/views_$*.time
+
+# constraints of each mode, read in a session of that mode and written out whole
+# a written file must not source another file or name a path of the machine that built it
+SDC_MACHINE_PATTERN = (^|[[:space:];{[])source[[:space:]]|(^|[[:space:]"{])/[[:alnum:]_.-]+/
+$(FINAL_MODES:%=$(FINAL_DIR)/jwg.%.sdc): $(FINAL_DIR)/jwg.%.sdc: $(BUILD)/final.odb $(FINAL_DIR)/jwg.slow.spef \
+    $(FINAL_DIR)/jwg.fast.spef $(SDC_FILE) flow/setup.tcl flow/modes.tcl
+	set -o pipefail; VIEW_MODE=$* $(STAGE_TIME) -o $(BUILD)/logs/sdc_$*.time $(PNR) flow/modes.tcl 2>&1 \
+	  | tee $(BUILD)/logs/sdc_$*.log
+	@cat $(BUILD)/logs/sdc_$*.time
+	@if grep -n -E '$(SDC_MACHINE_PATTERN)' $@; then echo "$@ sources a file or names a path of this machine"; \
+	  rm -f $@; exit 1; fi
+
+$(FINAL_DIR)/jwg.sdc: $(FINAL_DIR)/jwg.func.sdc
+	cp $< $@
 
 $(FINAL_DIR)/jwg.final.gds: $(FINAL_DIR)/jwg.final.def flow/merge_gds.py
 	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/gds.time klayout -zz -rd design=jwg -rd def_file=$< \
@@ -94,3 +123,29 @@ $(FINAL_DIR)/jwg.final.gds: $(FINAL_DIR)/jwg.final.def flow/merge_gds.py
 clock-check: $(FINAL_DIR)/jwg.final.def
 	CLOCK_DEF=$(FINAL_DIR)/jwg.final.def CLOCK_SPEF=$(FINAL_DIR)/jwg.slow.spef CLOCK_SDC=$(SDC_FILE) \
 	  $(OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/reports/clock_tree.txt; exit $${PIPESTATUS[0]}
+
+# slew at every pin of the clock trees, at each corner and mode, against the constraints' clock path limit
+CLOCK_SLEW_LIMIT_NS ?= $(shell awk '/^[[:space:]]*set_max_transition/ && /-clock_path/ {for (i = 2; i <= NF; i++) if ($$i ~ /^[0-9.]+$$/) {print $$i; exit}}' $(SDC_FILE))
+CLOCK_SLEW_RUNS := $(foreach corner,slow typ fast,$(foreach mode,func shift,clock-slew-$(corner)-$(mode)))
+
+.PHONY: clock-slew $(CLOCK_SLEW_RUNS)
+clock-slew: $(CLOCK_SLEW_RUNS)
+
+$(CLOCK_SLEW_RUNS): clock-slew-%: $(FINAL_DIR)/jwg.final.def
+	@mkdir -p $(BUILD)/reports
+	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
+	CLOCK_DEF=$< CLOCK_SPEF=$(FINAL_DIR)/jwg.$$corner.spef CLOCK_SDC=$(SDC_FILE) CLOCK_CORNER=$$corner JWG_MODE=$$mode \
+	  CLOCK_SLEW_LIMIT_NS=$(CLOCK_SLEW_LIMIT_NS) $(OPENROAD) scripts/clock_slew.tcl > $(BUILD)/reports/clock_slew_$*.txt 2>&1; \
+	status=$$?; grep -E '^(clock slew|FAIL|pass)' $(BUILD)/reports/clock_slew_$*.txt; exit $$status
+
+# buffers and inverters that the flow added, by the net they serve, after placement, routing and the last stage
+BUFFER_STAGES := place route final
+
+.PHONY: buffer-classes
+buffer-classes: $(FINAL_DIR)/jwg.final.def
+	@mkdir -p $(BUILD)/reports
+	@for stage in $(BUFFER_STAGES); do \
+	  BUFFER_LAYOUT=$(BUILD)/$$stage.def BUFFER_SYNTH_NETLIST=$(NETLIST) $(OPENROAD) scripts/buffer_classes.tcl \
+	    > $(BUILD)/reports/buffer_classes_$$stage.txt 2>&1 || { tail -n 3 $(BUILD)/reports/buffer_classes_$$stage.txt; exit 1; }; \
+	  grep -v '^\[' $(BUILD)/reports/buffer_classes_$$stage.txt; \
+	done

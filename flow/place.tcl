@@ -6,8 +6,14 @@ set_routing_layers -signal Metal2-TopMetal1
 
 # global placement
 # timing-driven placement is safe here because the scan flops were swapped by odb, not by the DFT commands.
+# the control nets over the fanout limit (resets, scan enable, BIST patterns) are held out of its repairs,
+# which strung chains of the smallest buffer along them, and get buffer trees of their own after placement.
+source [file join [file dirname [info script]] buffer_trees.tcl]
+select_tree_nets
+hold_tree_nets 1
 set place_density 0.62
 global_placement -timing_driven -density $place_density
+hold_tree_nets 0
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -15,9 +21,18 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # every signal port gets a buffer beside its pin, so the chip sees one known driver and load at the boundary
 buffer_ports -inputs -outputs
 
-# repair and legalization
+# tie cells
+# a tie cell a load, beside it, in place of one tie net buffered across the die
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
+# repair, control trees and legalization
+# the tree nets stay under dont_touch from here on, so that later repairs keep the trees as built
+select_tree_nets
+hold_tree_nets 1
 estimate_parasitics -placement
 repair_design
+build_trees
 detailed_placement
 check_placement -verbose
 

@@ -31,7 +31,10 @@ foreach master $sram_masters {
   read_liberty -corner fast $sram_lib/lib/${master}_fast_1p32V_m55C.lib
 }
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+# the smallest buffer and inverter are left to synthesis. as repeaters they made chains of dozens on long and
+# high-fanout nets, since each one met the Liberty slew limit of 2.5 ns alone.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
+  sg13g2_buf_1 sg13g2_inv_1}
 
 proc load_stage {previous} {
   read_db [file join $::results $previous.odb]

@@ -1,13 +1,16 @@
 set design jwg
 set corner $::env(VIEW_CORNER)
-set final [file join $::env(RESULTS_DIR) final]
+set results $::env(RESULTS_DIR)
+set final [file join $results final]
+set reports [file join $results reports]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
-# one corner a session, because with both loaded the fast view takes the slow clock to output
-set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set cell_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-read_db [file join $::env(RESULTS_DIR) final.odb]
+# libraries of one corner
+# one corner a session, because with several loaded every view takes the slow corner's clock to output
+set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set cell_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+read_db [file join $results final.odb]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -16,11 +19,59 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 foreach master [lsort -unique $masters] {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$suffix.lib
+  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_suffix.lib
 }
 
+# parasitics and constraints
+# the parasitics come first so that the port budgets find the mean clock arrival on real wires, and again after the
+# constraints because the port loads reach the timer only with a later read
+set spef [file join $final $design.$corner.spef]
+set read_sdc_file [file join $reports views_$corner.sdc]
+set liberty_file [file join $final ${design}_$corner.lib]
+read_spef $spef
 set ::clock_tree_built 1
-read_sdc [file join $final $design.views.sdc]
-read_spef [file join $final $design.$corner.spef]
+set ::env(JWG_MODE) func
+read_sdc [file join $results views.sdc]
+read_spef $spef
 
-write_timing_model -library_name ${design}_$corner [file join $final ${design}_$corner.lib]
+# every net with a load carries parasitics
+tee -quiet -variable unannotated {report_parasitic_annotation -report_unannotated}
+foreach line [split $unannotated \n] {
+  if {![string match " *" $line]} {
+    continue
+  }
+  set driver [string trim $line]
+  set object [get_pins -quiet $driver]
+  if {![llength $object]} {
+    set object [get_ports -quiet $driver]
+  }
+  set net [get_nets -quiet -of_objects $object]
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    error "$spef leaves the net of $driver without parasitics"
+  }
+}
+
+# the constraints as read
+# the clock ports must have no driving cell, the data inputs keep theirs, and the mode must be the functional one
+write_sdc $read_sdc_file
+set source [open $read_sdc_file]
+set written [read $source]
+close $source
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set name [get_full_name $port]
+    if {[regexp -line "^set_driving_cell .*\\\[get_ports \\{$name\\}\\\]\$" $written]} {
+      error "the clock port $name has a driving cell in the constraints of the timing view"
+    }
+  }
+}
+if {![regexp -line {^set_driving_cell .*\[get_ports \{sat_tvalid\}\]$} $written]} {
+  error "the data inputs have lost their driving cell in the constraints of the timing view"
+}
+if {![regexp -line {^set_case_analysis 0 \[get_ports \{test_mode\}\]$} $written]} {
+  error "the constraints of the timing view are not those of the functional mode"
+}
+
+write_timing_model -library_name [file rootname [file tail $liberty_file]] $liberty_file
