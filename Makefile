@@ -70,7 +70,7 @@ signoff:
 	$(MAKE) --no-print-directory final THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/jwg.toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-check scan-check xcheck ir-map check-floorplan check-routed check-keepout; do \
+	for check in clock-check clock-slew scan-check xcheck ir-map check-floorplan check-routed check-keepout buffer-classes macro-access; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 

@@ -1,3 +1,12 @@
+# region utilization bands on the routed design, in percent
+# the south-east lies farthest from every supply tap and holds the rails' worst drop, so it is held under the
+# block's 53% and the two columns above it
+set region_bands {
+  "west column" {50.0 60.0}
+  "middle column" {50.0 60.0}
+  "south-east" {44.0 52.0}
+}
+
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -30,9 +39,9 @@ proc dbu {microns} {
 # targets
 # On the placed design utilization is taken before the clock tree and timing repair, which add up to a fifth,
 # so the band around the 53% target reaches down to 44%. On the routed design the whole block is held to 53%
-# within a point, and each region to the 50 to 60% of the floorplan plan. Fill cells are not counted.
+# within a point, and each region to its band in the table at the top. Fill cells are not counted.
 set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
-set utilization_band [expr {$routed ? {50.0 60.0} : {44.0 60.0}}]
+set placed_floor 44.0
 set block_band [expr {$routed ? {52.0 54.0} : {44.0 60.0}}]
 set keepout_share 0.12
 set halo 20.0
@@ -40,6 +49,9 @@ set min_channel 100.0
 set clk_chains 16
 set dac_band {100.0 800.0}
 set signal_pin_layers {Metal2 Metal3}
+set supply_layer TopMetal1
+set supply_taps {south 0.125 W/8 south 0.375 3W/8 south 0.625 5W/8 west 0.25 H/4 west 0.75 3H/4}
+set tap_tolerance 0.5
 set block_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 set die [$block getDieArea]
@@ -284,7 +296,13 @@ foreach {label region} [list "whole block" [rect [$die xMin] [$die yMin] [$die x
   set utilization [expr {100.0 * $cells / $free}]
   set text [format "%s utilization %.1f%% (%.0f um2 of cells on %.0f um2 left by macros, halos and keep-out)" \
     $label $utilization $cells $free]
-  set band [expr {$label eq "whole block" ? $block_band : $utilization_band}]
+  if {$label eq "whole block"} {
+    set band $block_band
+  } elseif {$routed} {
+    set band [dict get $region_bands $label]
+  } else {
+    set band [list $placed_floor [lindex [dict get $region_bands $label] 1]]
+  }
   if {$utilization < [lindex $band 0] || $utilization > [lindex $band 1]} {
     fail "$text, outside [lindex $band 0] to [lindex $band 1]%"
   } else {
@@ -347,32 +365,80 @@ foreach bterm [$block getBTerms] {
 }
 pass "$signal_pins signal pins checked for side and layer"
 
-# supply taps
+# supply pins
+# each rail has exactly one TopMetal1 pin at each tap. the south taps lie on the bus below the core and the west
+# taps on the first strap, within 40 um of the core edge.
+set supply_failures [llength $failures]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} && [$bterm getName] ni {VDD VSS}} {
+    fail "supply port [$bterm getName] is neither VDD nor VSS"
+  }
+}
 foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     fail "no block pin for $net_name"
     continue
   }
-  set taps {}
-  foreach box [pin_box $bterm] {
-    if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-      fail "a $net_name pin is on [[$box getTechLayer] getName]"
+  if {[$bterm getNet] eq "NULL" || [[$bterm getNet] getName] ne $net_name} {
+    fail "block pin $net_name is not on net $net_name"
+  }
+  set taken {}
+  set pin_count [llength [$bterm getBPins]]
+  if {$pin_count != [llength $supply_taps] / 3} {
+    fail "$net_name has $pin_count pins, not [expr {[llength $supply_taps] / 3}]"
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [$bpin getBoxes]
+    if {[llength $boxes] != 1} {
+      fail "a $net_name pin has [llength $boxes] shapes"
+      continue
+    }
+    set box [lindex $boxes 0]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set where [format "x %.3f, y %.3f" $x $y]
+    set layer [[$box getTechLayer] getName]
+    if {$layer ne $supply_layer} {
+      fail "$net_name pin at $where is on $layer, not $supply_layer"
+      continue
     }
     if {[$box yMax] <= [$core yMin]} {
-      lappend taps [format "south %.2f" [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] / $die_width}]]
+      set side south
+      set position $x
     } elseif {[$box xMax] <= [$core xMin] + [dbu 40]} {
-      lappend taps [format "west %.2f" [expr {[microns [expr {([$box yMin] + [$box yMax]) / 2}]] / $die_height}]]
+      set side west
+      set position $y
     } else {
-      lappend taps "elsewhere"
+      fail "$net_name pin at $where is on neither the south nor the west edge"
+      continue
+    }
+    set matched ""
+    foreach {tap_side fraction label} $supply_taps {
+      set target [expr {$fraction * ($tap_side eq "south" ? $die_width : $die_height)}]
+      if {$tap_side eq $side && abs($position - $target) <= $tap_tolerance} {
+        set matched $label
+      }
+    }
+    if {$matched eq ""} {
+      fail "$net_name pin at $where is at no tap of the $side edge"
+    } elseif {$matched in $taken} {
+      fail "$net_name has a second pin at $matched ($where)"
+    } else {
+      lappend taken $matched
     }
   }
-  set taps [lsort $taps]
-  if {$taps ne [list "south 0.12" "south 0.38" "south 0.62" "west 0.25" "west 0.75"]} {
-    fail "$net_name taps are at {$taps}, not W/8, 3W/8 and 5W/8 south and H/4 and 3H/4 west"
+  foreach {tap_side fraction label} $supply_taps {
+    if {$label ni $taken} {
+      set target [expr {$fraction * ($tap_side eq "south" ? $die_width : $die_height)}]
+      fail [format "%s has no pin at %s on the %s edge (%.3f um, within %.1f um)" \
+        $net_name $label $tap_side $target $tap_tolerance]
+    }
   }
 }
-pass "supply taps checked"
+if {[llength $failures] == $supply_failures} {
+  pass "supply pins checked, five per rail on $supply_layer at W/8, 3W/8, 5W/8 south and H/4, 3H/4 west"
+}
 
 # layers
 foreach layer [$tech getLayers] {
