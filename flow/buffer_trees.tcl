@@ -142,7 +142,8 @@ proc build_trees {} {
     }
   }
   puts "buffer trees: $built nets, $total buffers"
-  foreach name [concat [lmap item $::tree_nets {lindex $item 0}] $::tree_made_nets] {
+  # the root nets stay free, so that later repairs can size their drivers and add repeaters on them
+  foreach name $::tree_made_nets {
     if {[[ord::get_db_block] findNet $name] ne "NULL"} {
       set_dont_touch [get_nets $name]
     }

@@ -27,7 +27,7 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 
 # repair, control trees and legalization
-# the tree nets stay under dont_touch from here on, so that later repairs keep the trees as built
+# the nets below each tree root stay under dont_touch from here on, so that later repairs keep the trees as built
 select_tree_nets
 hold_tree_nets 1
 estimate_parasitics -placement
