@@ -61,6 +61,7 @@ doc/layout.png: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
 
 # per-rail IR map at the power-virus workload, from the latest whole sign-off run
 SIGNOFF_OUT ?= build/signoff/jwg
+SIGNOFF_ARGS ?=
 ir-map:
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir doc/ir --supply 1.2 --limit 1.66
 
@@ -69,7 +70,7 @@ ir-map:
 signoff:
 	$(MAKE) --no-print-directory final THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/jwg.toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/jwg.toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in clock-check clock-slew scan-check xcheck ir-map check-floorplan check-routed check-keepout buffer-classes macro-access; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
