@@ -53,11 +53,13 @@ ci-flow: place
 early: $(BUILD)/place.def
 	signoff run signoff/jwg.toml --early $(BUILD)/place.def
 
-# picture of the latest layout for the README
-LAYOUT_PICTURE_DEF ?= $(BUILD)/final/jwg.final.def
-doc/layout.png: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
-	PICTURE_DEF=$(LAYOUT_PICTURE_DEF) PICTURE_PNG=$@ PICTURE_SUPPLY=0 PICTURE_WIDTH=800 \
-	  $(PICTURE) flow/picture.tcl > $(BUILD)/logs/readme_picture.log 2>&1
+# layout overview for the README
+# the layout view holds too many shades for a small PNG, so the picture is reduced to 48 colours
+doc/layout.png: $(BUILD)/final/jwg.final.def flow/overview.tcl
+	@mkdir -p $(BUILD)/logs
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/layout_overview.png \
+	  $(PICTURE) -gui flow/overview.tcl > $(BUILD)/logs/readme_picture.log 2>&1
+	magick $(BUILD)/layout_overview.png +dither -colors 48 -strip $@
 
 # per-rail IR map at the power-virus workload, from the latest whole sign-off run
 SIGNOFF_OUT ?= build/signoff/jwg
