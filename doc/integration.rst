@@ -31,8 +31,9 @@ Clocks
 Both clock pins are assumed to be driven by ``sg13g2_buf_8``. The block has no generated clock, and
 the two clocks cross only through synchronizers inside it. The clock tree inside the block is built
 to an insertion delay of at most 3.0 ns, so that the chip can balance it against the satellite
-generator, and to a skew of at most 0.6 ns at the slow corner. On the signoff-2 layout it has an
-insertion delay of 2.132 ns and a skew of 0.234 ns over 8,338 sinks, 26 macro clock pins included.
+generator, and to a skew of at most 0.6 ns at the slow corner. On the layout of run closure-1 it has
+an insertion delay of 2.265 ns and a skew of 0.332 ns over 8,338 sinks, 26 macro clock pins included,
+and the worst slew on the clock network is 0.233 ns at the slow corner.
 
 Resets
 ======
@@ -145,6 +146,11 @@ delay is 0 ns on every port.
 
 In shift mode every port has 8.0 ns each way.
 
+The constraints hold every data pin to a transition of 1.2 ns and every clock-network pin to 0.25 ns at
+every corner, and every net to a fanout of 8. The chip must keep its edges at the block's inputs within
+1.2 ns, and at the clock pins within 0.25 ns at the slow corner. The block's outputs meet 1.2 ns into
+the loads above.
+
 Power
 =====
 
@@ -178,10 +184,25 @@ all:
      - 12 x 20, x 25.08 to 37.08
 
 The block's own grid is held to 1.66% static drop per rail (19.9 mV at 1.2 V) at the power-virus
-current, from the taps to the cells. The chip's drop to the taps comes on top of that. signoff-2,
-on the frozen outline, measured 3.58 mV (0.30%) on VDD and 3.33 mV (0.28%) on VSS at the
-power-virus workload and the typical corner, both worst at the east edge south of the keep-out
-(about x 2,380, y 450 um). The maps are in ``doc/ir/``.
+current, from the taps to the cells. The chip's drop to the taps comes on top of that. At the
+power-virus vector and the typical corner the block draws 140.1 mW, 117 mA through each rail (run
+closure-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Location (um)
+   * - VDD
+     - 9.38 mV (0.78%)
+     - x 1,656, y 1,331, at the keep-out's west edge
+   * - VSS
+     - 8.88 mV (0.74%)
+     - x 1,708, y 1,070, at the keep-out's west edge
+
+At 1.2 times the virus current the block's drop is 0.94%, so the chip's TopMetal2 drop to the taps may
+take up to 1.06% of the 2% budget. The maps are in ``doc/ir/``.
 
 Keep-out
 ========
@@ -191,7 +212,9 @@ the outline rounded up to the manufacturing grid), is left to the chip's clock s
 block places no cell, signal wire or supply strap there, and the layout carries placement and
 routing obstructions over the square on every layer from Metal1 to TopMetal1. The rows stop 1 um
 short of it, so that no cell's n-well reaches into it. ``make check-keepout`` fails the GDS on any
-shape inside the square and on any TopMetal2 or TopVia2 shape.
+shape inside the square and on any TopMetal2 or TopVia2 shape. The chip may place its clock
+synthesizer and route on every layer there. The LEF abstract leaves the square open by ending its
+obstructions at the square's edges (section Hand-off views).
 
 Scan
 ====
@@ -225,7 +248,8 @@ These are the only modes that the constraints define.
 Hand-off views
 ==============
 
-``make final`` builds the hand-off views in ``build/jwg/final``:
+``make final`` builds the hand-off views from the routed database in ``build/jwg/final``. Those of
+run closure-1 are described here.
 
 .. list-table::
    :header-rows: 1
@@ -233,27 +257,50 @@ Hand-off views
 
    * - View
      - File
-   * - GDS of the merged layout
+   * - GDS of the layout merged with the kit's cells
      - ``jwg.final.gds``
+   * - DEF of the routed layout
+     - ``jwg.final.def``
    * - LEF abstract with the pins, the supply taps and the obstructions
      - ``jwg.lef``
-   * - Liberty timing model, slow corner (1.08 V, 125 C)
+   * - Liberty timing model, slow corner (1.08 V, 125 C, maximum RC)
      - ``jwg_slow.lib``
-   * - Liberty timing model, fast corner (1.32 V, −40 C, with the SRAM macros' −55 C view)
+   * - Liberty timing model, typical corner (1.2 V, 25 C, nominal RC)
+     - ``jwg_typ.lib``
+   * - Liberty timing model, fast corner (1.32 V, -40 C with the SRAM macros' -55 C view, minimum RC)
      - ``jwg_fast.lib``
-   * - gate-level netlist
+   * - netlist of every placed cell
      - ``jwg.final.v``
-   * - SPEF of the routed design, one file for each corner
-     - ``jwg.slow.spef``, ``jwg.fast.spef``
-   * - SDC
-     - ``jwg.sdc``
+   * - netlist without fill, decap, tap and antenna cells
+     - ``jwg.final.logic.v``
+   * - netlist with supply connections
+     - ``jwg.final.pg.v``
+   * - SPEF for each RC corner
+     - ``jwg.slow.spef``, ``jwg.typ.spef``, ``jwg.fast.spef``
+   * - SDC for each mode
+     - ``jwg.func.sdc``, ``jwg.shift.sdc``, and ``jwg.sdc`` as a copy of the functional mode
 
-The flow has a single nominal RC model, so both SPEF files hold the same extraction and both Liberty
-views rest on it. Sign-off times the layout on its own extraction at maximum and minimum RC, so the
-views can differ from it on paths dominated by wire. Each Liberty view is written in a session of
-its own, because with both corners loaded the fast view took the slow clock-to-output times.
-``jwg.sdc`` holds the functional mode as the flow applied it, with propagated clocks. The shift mode
-is not written out as a view. The views have not been compared with sign-off timing.
+The abstract blocks Metal1 to TopMetal1 over the block's own area with two rectangles a layer, a band
+along the south edge up to y = 917.72 um and the part west of x = 1,714.72 um, so the keep-out at the
+north-east corner stays open. The outline given by SIZE is the full 2,391 x 1,594 um rectangle, so a
+chip placer that takes a block's bounding box as occupied must be told that the square is free.
+TopMetal2 is not blocked anywhere.
+
+The parasitics are extracted once with the kit's OpenRCX rules and the technology LEF's via
+resistances, and scaled as sign-off scales them: ground and coupling capacitance are multiplied by
+1.12 at maximum RC and 0.88 at minimum RC, and resistance is unchanged. On the layout of run
+closure-1 every net equals sign-off's own extraction at all three corners.
+
+Each Liberty view is written in a session of its own from its corner's SPEF and the functional
+constraints, with the driving cell taken off the clock ports, because the model would otherwise
+count its delay into every arc. Data inputs keep their driver and outputs their loads. The model
+leaves out exceptions with -through or -to. The shift mode has no Liberty view, and the views have
+not been compared with sign-off timing.
+
+Each mode's SDC holds the constraints as the timing tool read them after the clock tree, with
+propagated clocks and port budgets against a register clock pin, and no ``source`` command or path of
+the build machine. Its driving cells name the library ``sg13g2_stdcell_slow_1p08V_125C``, which must
+be loaded when the file is read.
 
 Software start
 ==============

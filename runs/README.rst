@@ -77,3 +77,14 @@ standard-cell area in um2 without macros.
      - n/a
      - 998,372
      - region-fence.rst
+   * - closure-1
+     - 8fe66c3
+     - whole sign-off run with the power-virus window, buffer trees, decap cells and design rules,
+       SIGNOFF PASS and every project check
+     - +0.621
+     - 0
+     - +0.027
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,059,787
+     - closure-1.rst
