@@ -14,7 +14,22 @@ The power of signoff-2 was averaged over the whole ``+test=virus`` run, which is
 The run now prints ``virus_start_ns`` and ``virus_end_ns`` around 2,800 cycles of full load, and the locked
 limits take power and drop from that window. The waypoint tables of the run ended on an entry with last set after
 16 cycles, so they were no longer read; their 16 entries of dwell 1 now loop. ``make macro-access`` counted every
-port of the ten macros accessed in each of the 2,800 cycles, so no access power is added by hand. Power rose from
+port of the ten macros accessed in each of the 2,800 cycles, so no access power is added by hand:
+
+.. code-block:: text
+
+   ACCESS window 186953 ns to 210781 ns, 2800 clk cycles
+   ACCESS macro                                            port  enabled accessed   window  percent
+   ACCESS u_code_mem.u_code_ram.u_macro                    A        2800     2800     2800   100.00
+   ACCESS gen_source[0].u_source.u_sine_ram.u_macro        A        2800     2800     2800   100.00
+   ACCESS gen_source[0].u_source.u_waypoint_ram.u_macro    A        2800     2800     2800   100.00
+   ACCESS gen_source[0].u_source.u_delay_ram.u_macro       A        2800     2800     2800   100.00
+   ACCESS gen_source[0].u_source.u_delay_ram.u_macro       B        2800     2800     2800   100.00
+   (sources 1 and 2 alike)
+   ACCESS PASS
+
+Before the tables looped, the same monitor counted the waypoint tables enabled but read in none of the window's
+cycles. Power rose from
 36.5 to 140.1 mW, and the drop from 0.30% to 0.78% of the supply. The limit is 1.66%, so the grid was left as it
 was and no timing run after a grid change was needed.
 
@@ -112,6 +127,9 @@ repairs could not size. The roots were freed, and the check passed.
      - 121,806
      -
 
+Slew, load and fanout were within their limits at every corner in both runs (sign-off's electrical check), in
+closure-1 against the new limit of 1.2 ns; setup and hold are in the table of figures below.
+
 In signoff-2, 4,787 of the long-wire cells and 1,304 of the reset cells were ``sg13g2_buf_1`` or
 ``sg13g2_inv_1``; in closure-1 none are. Test mode has no added buffer in either run. The long-wire class is still
 the largest: it holds the repeaters and the rebuffering of timing repair, now of ``sg13g2_buf_2`` and
@@ -123,7 +141,8 @@ Decoupling
 
 3,738 decap cells (``sg13g2_decap_8`` and ``_4``) went in after the repairs at global route and before detailed
 routing, guided by the drop analysis of VDD fed at its five taps, for 150 pF between VDD and VSS. The same
-capacitance serves both rails. DRC with the kit's extra rules and LVS passed with them in place, M1.b included.
+capacitance serves both rails. 2,913 of them are in the south-east (1,871 within 400 um of the east edge, south of
+the keep-out, where the gain multipliers and the summer sit), 574 in the middle column and 256 in the west column. DRC with the kit's extra rules and LVS passed with them in place, M1.b included.
 
 Design rules
 ------------
@@ -199,6 +218,9 @@ the macro. The flow's own timing on its extraction read +0.627 ns after routing.
 memory. The flow repairs hold with a margin of 0.1 ns on its own extraction, whose coupling capacitance differs
 from sign-off's (tools/README.rst), so that margin does not carry over in full. Both pass, and no ECO of timing
 was needed.
+
+The SPEF views of ``make final`` equal sign-off's extraction of this layout on every one of the 63,303 nets, at
+all three corners, for resistance, ground and coupling capacitance (compared net by net).
 
 BIST on the final netlist, from sign-off's gate-level run ``+test=bist`` (one of four starts):
 
