@@ -88,3 +88,13 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,059,787
      - closure-1.rst
+   * - release-1.0
+     - a7eb329
+     - clean checkout, ``make signoff`` with ``--release``, SIGNOFF PASS and every project check
+     - +0.621
+     - 0
+     - +0.027
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,059,787
+     - release-1.0.rst
