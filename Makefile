@@ -73,13 +73,35 @@ signoff:
 	$(MAKE) --no-print-directory final THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/jwg.toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in clock-check clock-slew scan-check xcheck ir-map check-floorplan check-routed check-keepout buffer-classes macro-access; do \
+	for check in clock-check clock-slew scan-check xcheck ir-map check-floorplan check-routed check-keepout check-abstract check-abstract-fault buffer-classes macro-access; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
 # keep-out, TopMetal2 and outline ratio on the final GDS
 check-keepout: $(BUILD)/final/jwg.final.gds
 	$(PYTHON_EXE) scripts/check_keepout.py $<
+
+# the abstract's outline and obstructions against the die and the keep-out
+ABSTRACT_CHECK = ABSTRACT_DEF=$(FINAL_DIR)/jwg.final.def $(OPENROAD) scripts/check_abstract.tcl
+ABSTRACT_FAULTS = $(BUILD)/reports/abstract_faults
+
+.PHONY: check-abstract check-abstract-fault
+check-abstract: $(FINAL_DIR)/jwg.lef $(FINAL_DIR)/jwg.final.def
+	ABSTRACT_LEF=$< $(ABSTRACT_CHECK)
+
+# the check must fail on an outline that covers the keep-out and on one that leaves the west part out
+check-abstract-fault: $(FINAL_DIR)/jwg.lef $(FINAL_DIR)/jwg.final.def
+	@mkdir -p $(ABSTRACT_FAULTS)
+	awk '/LAYER OVERLAP/ {outline = 1} outline && /RECT/ && ++rect == 2 {$$4 = "2391.000"} /LAYER Metal1/ {outline = 0} {print}' \
+	  $< > $(ABSTRACT_FAULTS)/covers_keepout.lef
+	awk '/LAYER OVERLAP/ {outline = 1} outline && /RECT/ && ++rect == 2 {next} /LAYER Metal1/ {outline = 0} {print}' \
+	  $< > $(ABSTRACT_FAULTS)/west_part_missing.lef
+	@for lef in covers_keepout west_part_missing; do \
+	  if cmp -s $< $(ABSTRACT_FAULTS)/$$lef.lef; then echo "check-abstract-fault: $$lef.lef is unchanged"; exit 1; fi; \
+	  if ABSTRACT_LEF=$(ABSTRACT_FAULTS)/$$lef.lef $(ABSTRACT_CHECK) > $(ABSTRACT_FAULTS)/$$lef.log 2>&1; then \
+	    echo "check-abstract-fault: the check passed $$lef.lef"; exit 1; fi; \
+	  echo "check-abstract-fault: $$lef.lef fails: $$(grep -m1 -i error $(ABSTRACT_FAULTS)/$$lef.log)"; \
+	done
 
 # floorplan, utilization and scan targets on the routed design
 check-routed: $(BUILD)/final/jwg.final.def

@@ -960,11 +960,12 @@ Synthesis keeps every register. The back end then runs these stages, each saving
    setup and hold
 #. routing: global route, repair of slew, load, setup and hold on the global route's wires, antenna
    repair, decap cells, fill cells, detailed route
-#. ECO on the routed database: extraction, repair of slew and load with a margin of 15% and of setup
-   on the extracted wires, fill, incremental detailed route
-#. final: netlists, DEF, LEF abstract with the keep-out open, the GDS merge, SPEF for the three RC
-   corners, an SDC for each mode and one Liberty view for each corner, each view written in a
-   session of its own
+#. ECO on the routed database: sign-off's extraction of the routed layout, repair of slew and load
+   with a margin of 15%, of setup with a margin of 0.1 ns and of hold with a margin of 0.1 ns on the
+   extracted wires, removal of cells that drive nothing, fill, incremental detailed route
+#. final: netlists, DEF, LEF abstract with the block's outline and the keep-out open, the GDS merge,
+   SPEF for the three RC corners, an SDC for each mode and a Liberty view for each corner and mode,
+   each view written in a session of its own
 
 Slew and load are repaired at global route with a margin of 20%, because after a repair at placement
 alone the extracted wires of long nets came out up to 18% over the limits. The SPEF views come from
@@ -972,6 +973,49 @@ one extraction with the kit's OpenRCX rules and the technology LEF's via resista
 capacitance scaled by 1.12 at maximum RC and 0.88 at minimum RC, as sign-off scales it. On the
 layout of closure-1 every net of the three files equalled sign-off's own extraction, compared net by net for resistance,
 ground and coupling capacitance.
+
+Hold margin
+-----------
+
+Hold is repaired three times. After the clock tree and at global route the flow repairs it on its own
+wire estimate with a margin of 0.1 ns, the margin that the SRAM macros' address and data pins needed.
+That estimate is not sign-off's extraction, whose coupling reads differently, and closure-1 ended at
++0.027 ns at the fast corner on the code memory's address pins. The ECO stage therefore extracts the
+routed layout with sign-off's engine, rules and corner scaling (the same script as the hand-off
+SPEF), reads the slow and fast parasitics into the repair session, and repairs hold to a margin of
+0.1 ns at both corners. The scan enable is left free for that repair, so that one pass covers the
+paths of both modes. Setup is kept at its margin of 0.1 ns meanwhile, and is reported again at the
+slow corner on the same database after the repair.
+
+The margin of 0.1 ns keeps the earlier stages' margin. It covers three things: the nets that the
+repair changes, which are timed on the router's estimate until they are extracted again (the
+extraction of the rebuilt layout moved the worst fast-corner hold by less than 0.01 ns), the SRAM
+macros' hold tables, which rise steeply with the input slew, and the difference between the block
+timed alone and timed flat in the chip, which is a few picoseconds. A margin of 0.1 ns costs about
+1,150 delay and buffer cells (about 11,000 um2, 1% of the cell area) on this layout.
+
+Unloaded cells
+--------------
+
+Timing repair can leave a buffer behind whose load it later moved to another driver. The ECO stage
+removes every standard cell whose outputs drive no input pin and no port, repeats that for the cells
+that drove the removed ones, and takes the wires of their input nets off, so that the incremental
+route connects them again. Cells without an output (decap, tap, fill and antenna cells) and macros are
+not touched. ``make buffer-classes`` fails the final layout on any buffer or inverter without a load.
+
+Abstract
+--------
+
+The LEF abstract's SIZE is the whole 2,391 x 1,594 um rectangle, because LEF has no other form for a
+block's size. The block's rectilinear outline, the L-shaped area without the keep-out, is given on
+the OVERLAP layer as two rectangles (the south band up to y = 917.72 um and the part west of
+x = 1,714.72 um), and every routing layer from Metal1 to TopMetal1 is blocked by the same two
+rectangles. The final stage checks the written abstract, and ``make check-abstract`` checks it again
+against the die and the keep-out of the final DEF: the outline and each layer's obstructions must not
+reach into the keep-out, must not overlap one another, and must cover the rest of the die, and no pin
+may lie in the keep-out. ``make check-abstract-fault`` runs the check on two altered abstracts, one
+whose outline covers the keep-out and one that leaves the west part out, and fails unless the check
+rejects both.
 
 The project's own checks cover what the sign-off command does not measure:
 
@@ -1014,9 +1058,15 @@ The project's own checks cover what the sign-off command does not measure:
      - routed layout and the SPEF of each corner
      - ``clock-slew``
    * - buffer classes
-     - a table of the buffers added after synthesis by the net they serve
+     - a table of the buffers added after synthesis by the net they serve, and no buffer or inverter
+       without a load in the final layout
      - placed, routed and final layouts
      - ``buffer-classes``
+   * - abstract
+     - outline on the overlap layer and obstructions of every routing layer cover the die except the
+       keep-out, no pin in the keep-out
+     - LEF abstract and final DEF
+     - ``check-abstract``, ``check-abstract-fault``
    * - macro access
      - every macro port accessed in every cycle of the power-virus window
      - RTL and testbench

@@ -61,7 +61,9 @@ set die_y1 [$die yMax]
 
 # abstract
 # the obstructions of every layer end at the keep-out, which the chip fills with its own macro. each layer is
-# blocked over the rest of the die as a south band below the keep-out and a west part beside it.
+# blocked over the rest of the die as a south band below the keep-out and a west part beside it. the same two
+# rectangles on the overlap layer give the block's rectilinear outline, so that a chip placer may put its
+# macro into the keep-out although SIZE is the whole rectangle.
 proc lef_number {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
 }
@@ -80,8 +82,12 @@ foreach line $lines {
   set words [string trim $line]
   if {$words eq "OBS"} {
     set in_obstructions 1
+    lappend edited $line "    LAYER OVERLAP ;" "     $south_band" "     $west_part"
+    continue
   } elseif {$in_obstructions && $words eq "END"} {
     set in_obstructions 0
+  } elseif {$in_obstructions && $words eq "LAYER OVERLAP ;"} {
+    error "the written abstract already has an outline"
   } elseif {$in_obstructions && [string match "RECT *" $words]} {
     set rect [lmap value [lrange $words 1 4] {format %.3f $value}]
     if {$rect ne $die_rect} {
@@ -100,40 +106,11 @@ set target [open $lef_file w]
 puts $target [join $edited \n]
 close $target
 
-# nothing of the abstract may reach into the keep-out, and every blocked layer must cover the rest of the die
+source [file join [file dirname [info script]] abstract_check.tcl]
 set keepout_microns [lmap value $keepout {expr {$value / double($dbu)}}]
-lassign $keepout_microns kx0 ky0 kx1 ky1
-set blocked_area {}
-set section ""
-set layer ""
-foreach line $edited {
-  set words [string trim $line]
-  if {[regexp {^PIN (\S+)} $words -> name]} {
-    set section "pin $name"
-  } elseif {$words eq "OBS"} {
-    set section obstruction
-  }
-  regexp {^LAYER (\S+) ;} $words -> layer
-  if {![regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $words -> x0 y0 x1 y1]} {
-    continue
-  }
-  if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
-    error "$section on $layer reaches into the keep-out: $x0 $y0 $x1 $y1"
-  }
-  if {$section eq "obstruction"} {
-    if {![dict exists $blocked_area $layer]} {
-      dict set blocked_area $layer 0.0
-    }
-    dict set blocked_area $layer [expr {[dict get $blocked_area $layer] + ($x1 - $x0) * ($y1 - $y0)}]
-  }
-}
-set open_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu - ($kx1 - $kx0) * ($ky1 - $ky0)}]
-dict for {layer area} $blocked_area {
-  if {abs($area - $open_area) > 1.0} {
-    error "the abstract blocks [format %.1f $area] um2 on $layer, not the [format %.1f $open_area] um2 outside the keep-out"
-  }
-}
-puts "abstract blocks [dict size $blocked_area] layers outside the keep-out [join [lmap value $keepout_microns {format %.3f $value}]]"
+set die_microns [list 0.0 0.0 [expr {$die_x1 / double($dbu)}] [expr {$die_y1 / double($dbu)}]]
+set checked [check_abstract $edited $die_microns $keepout_microns {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}]
+puts "abstract outline and obstructions on [join $checked {, }] end at the keep-out [join [lmap value $keepout_microns {format %.3f $value}]]"
 
 # constraints for the timing views
 # the clock ports lose their driving cell, because the model would add its delay to every arc. the other drivers

@@ -57,13 +57,15 @@ $(BUILD)/place/jwg.place.v: $(BUILD)/place.odb
 # clock tree, routing and hand-off views
 stage_inputs_cts = flow/setup.tcl flow/cts.tcl $(BUILD)/place.odb $(SDC_FILE)
 stage_inputs_route = flow/setup.tcl flow/route.tcl $(BUILD)/cts.odb $(SDC_FILE)
-stage_inputs_eco = flow/setup.tcl flow/eco.tcl $(BUILD)/route.odb $(SDC_FILE)
+stage_inputs_eco = flow/setup.tcl flow/eco.tcl flow/extract.tcl $(BUILD)/route.odb $(SDC_FILE)
 stage_inputs_final = flow/setup.tcl flow/final.tcl $(BUILD)/eco.odb $(SDC_FILE)
 FINAL_DIR = $(BUILD)/final
 FINAL_CORNERS = slow typ fast
+ECO_SPEF = $(FINAL_CORNERS:%=$(BUILD)/eco/route.%.spef)
 FINAL_MODES = func shift
 FINAL_LAYOUT = jwg.final.def jwg.lef jwg.final.v jwg.final.logic.v jwg.final.pg.v
-FINAL_VIEWS = $(FINAL_LAYOUT) jwg.final.gds jwg.sdc $(FINAL_CORNERS:%=jwg.%.spef) $(FINAL_CORNERS:%=jwg_%.lib) \
+FINAL_LIBERTY = $(foreach mode,$(FINAL_MODES),$(FINAL_CORNERS:%=jwg_$(mode)_%.lib))
+FINAL_VIEWS = $(FINAL_LAYOUT) jwg.final.gds jwg.sdc $(FINAL_CORNERS:%=jwg.%.spef) $(FINAL_LIBERTY) \
   $(FINAL_MODES:%=jwg.%.sdc)
 
 .PHONY: cts route eco final clock-check
@@ -76,7 +78,7 @@ final: $(addprefix $(FINAL_DIR)/,$(FINAL_VIEWS))
 
 $(BUILD)/cts.sum: FORCE | $(BUILD)/place.odb
 $(BUILD)/route.sum: FORCE | $(BUILD)/cts.odb
-$(BUILD)/eco.sum: FORCE | $(BUILD)/route.odb
+$(BUILD)/eco.sum: FORCE | $(BUILD)/route.odb $(ECO_SPEF)
 $(BUILD)/final.sum: FORCE | $(BUILD)/eco.odb
 
 $(BUILD)/cts.png $(BUILD)/route.png: PICTURE_SUPPLY = 0
@@ -86,19 +88,29 @@ $(BUILD)/cts.png $(BUILD)/route.png: PICTURE_SUPPLY = 0
 $(addprefix $(FINAL_DIR)/,$(FINAL_LAYOUT)) $(BUILD)/views.sdc: $(BUILD)/final.odb
 	@test -s $@
 
+# sign-off's extraction of the routed layout, for the repairs of the last stage
+# the parasitics follow from the routed layout and the extraction script, which the stage's checksum holds
+$(ECO_SPEF) &: $(BUILD)/route.odb flow/extract.tcl
+	@mkdir -p $(BUILD)/eco
+	set -o pipefail; EXTRACT_DEF=$(BUILD)/route.def EXTRACT_PREFIX=$(BUILD)/eco/route $(STAGE_TIME) \
+	  -o $(BUILD)/logs/extract_route.time $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_route.log
+	@cat $(BUILD)/logs/extract_route.time
+
 # parasitics of the three RC corners
 # the extraction runs in OpenROAD, with the engine and rules of sign-off (tools/README.rst)
 $(FINAL_CORNERS:%=$(FINAL_DIR)/jwg.%.spef) &: $(FINAL_DIR)/jwg.final.def flow/extract.tcl
-	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/extract.time $(OPENROAD) flow/extract.tcl 2>&1 \
-	  | tee $(BUILD)/logs/extract.log
+	set -o pipefail; EXTRACT_DEF=$< EXTRACT_PREFIX=$(FINAL_DIR)/jwg $(STAGE_TIME) -o $(BUILD)/logs/extract.time \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract.log
 	@cat $(BUILD)/logs/extract.time
 
-# each timing view is written in a session of its own
-$(FINAL_CORNERS:%=$(FINAL_DIR)/jwg_%.lib): $(FINAL_DIR)/jwg_%.lib: $(BUILD)/final.odb $(FINAL_DIR)/jwg.%.spef \
-    $(BUILD)/views.sdc flow/views.tcl
-	set -o pipefail; VIEW_CORNER=$* $(STAGE_TIME) -o $(BUILD)/logs/views_$*.time $(PNR) flow/views.tcl 2>&1 \
-	  | tee $(BUILD)/logs/views_$*.log
-	@cat $(BUILD)/logs/views_$*.time
+# each timing view, one per mode and corner, is written in a session of its own
+define liberty_view
+$(FINAL_DIR)/jwg_$(1)_$(2).lib: $(BUILD)/final.odb $(FINAL_DIR)/jwg.$(2).spef $(BUILD)/views.sdc flow/views.tcl
+	set -o pipefail; VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(STAGE_TIME) -o $(BUILD)/logs/views_$(1)_$(2).time \
+	  $$(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$(1)_$(2).log
+	@cat $(BUILD)/logs/views_$(1)_$(2).time
+endef
+$(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
 # constraints of each mode, read in a session of that mode and written out whole
 # a written file must not source another file or name a path of the machine that built it
@@ -145,7 +157,9 @@ BUFFER_STAGES := place route final
 buffer-classes: $(FINAL_DIR)/jwg.final.def
 	@mkdir -p $(BUILD)/reports
 	@for stage in $(BUFFER_STAGES); do \
-	  BUFFER_LAYOUT=$(BUILD)/$$stage.def BUFFER_SYNTH_NETLIST=$(NETLIST) $(OPENROAD) scripts/buffer_classes.tcl \
+	  loaded=$$([ $$stage = final ] && echo 1 || echo 0); \
+	  BUFFER_LAYOUT=$(BUILD)/$$stage.def BUFFER_SYNTH_NETLIST=$(NETLIST) BUFFER_ALL_LOADED=$$loaded \
+	    $(OPENROAD) scripts/buffer_classes.tcl \
 	    > $(BUILD)/reports/buffer_classes_$$stage.txt 2>&1 || { tail -n 3 $(BUILD)/reports/buffer_classes_$$stage.txt; exit 1; }; \
 	  grep -v '^\[' $(BUILD)/reports/buffer_classes_$$stage.txt; \
 	done

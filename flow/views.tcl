@@ -1,5 +1,9 @@
 set design jwg
 set corner $::env(VIEW_CORNER)
+set view_mode $::env(VIEW_MODE)
+if {$view_mode ni {func shift}} {
+  error "unknown mode $view_mode of a timing view"
+}
 set results $::env(RESULTS_DIR)
 set final [file join $results final]
 set reports [file join $results reports]
@@ -26,11 +30,11 @@ foreach master [lsort -unique $masters] {
 # the parasitics come first so that the port budgets find the mean clock arrival on real wires, and again after the
 # constraints because the port loads reach the timer only with a later read
 set spef [file join $final $design.$corner.spef]
-set read_sdc_file [file join $reports views_$corner.sdc]
-set liberty_file [file join $final ${design}_$corner.lib]
+set read_sdc_file [file join $reports views_${view_mode}_$corner.sdc]
+set liberty_file [file join $final ${design}_${view_mode}_$corner.lib]
 read_spef $spef
 set ::clock_tree_built 1
-set ::env(JWG_MODE) func
+set ::env(JWG_MODE) $view_mode
 read_sdc [file join $results views.sdc]
 read_spef $spef
 
@@ -54,7 +58,7 @@ foreach line [split $unannotated \n] {
 }
 
 # the constraints as read
-# the clock ports must have no driving cell, the data inputs keep theirs, and the mode must be the functional one
+# the clock ports must have no driving cell, the data inputs keep theirs, and the mode must be the one asked for
 write_sdc $read_sdc_file
 set source [open $read_sdc_file]
 set written [read $source]
@@ -70,8 +74,9 @@ foreach clock [all_clocks] {
 if {![regexp -line {^set_driving_cell .*\[get_ports \{sat_tvalid\}\]$} $written]} {
   error "the data inputs have lost their driving cell in the constraints of the timing view"
 }
-if {![regexp -line {^set_case_analysis 0 \[get_ports \{test_mode\}\]$} $written]} {
-  error "the constraints of the timing view are not those of the functional mode"
+set test_mode [expr {$view_mode eq "shift"}]
+if {![regexp -line "^set_case_analysis $test_mode \\\[get_ports \\{test_mode\\}\\\]\$" $written]} {
+  error "the constraints of the timing view are not those of the $view_mode mode"
 }
 
 write_timing_model -library_name [file rootname [file tail $liberty_file]] $liberty_file

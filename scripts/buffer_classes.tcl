@@ -260,18 +260,18 @@ foreach inst [$block getInsts] {
   if {![is_buffer $inst]} {
     continue
   }
+  set output [[buffer_output $inst] getNet]
+  if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] < 2} {
+    lappend unloaded [$inst getName]
+  }
   if {[dict exists $synthesized [string map {\\ {}} [$inst getName]]]} {
     incr synthesis_buffers
     continue
   }
   incr inserted
   set input [[buffer_input $inst] getNet]
-  set output [[buffer_output $inst] getNet]
   if {$input eq "NULL"} {
     fail "buffer [$inst getName] has no input net"
-  }
-  if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] < 2} {
-    lappend unloaded [$inst getName]
   }
   lassign [root_of $input] root_net root_driver
   set depth [expr {[lindex [dict get $roots [$input getName]] 2] + 1}]
@@ -317,4 +317,8 @@ foreach {class label} $classes {
     puts "  $label: [join $text {, }]"
   }
 }
-puts "[llength $unloaded] added buffers drive no load: [lrange $unloaded 0 9]"
+puts "[llength $unloaded] buffers and inverters drive no load: [lrange $unloaded 0 9]"
+# the last stage removes unloaded cells, so the final layout must have none
+if {[info exists ::env(BUFFER_ALL_LOADED)] && $::env(BUFFER_ALL_LOADED) && [llength $unloaded]} {
+  fail "[llength $unloaded] buffers or inverters of [file tail $layout] drive no load"
+}
