@@ -6,13 +6,12 @@ ACCESS_TEST ?= virus
 ACCESS_ARGS ?=
 ACCESS_PERIOD ?= 8.51
 
-# a macro with a model of its own in the sign-off configuration takes that model here too
+# the macros of the sign-off configuration, each with the kit's model as in sign-off
 ACCESS_CONFIG ?= signoff/jwg.toml
-ACCESS_MACROS = $(shell python3 -c 'import sys, tomllib; print(" ".join(m["name"] for m in tomllib.load(open(sys.argv[1], "rb")).get("macro", []) if not m.get("model")))' $(ACCESS_CONFIG))
-ACCESS_OWN_MODELS = $(shell python3 -c 'import sys, tomllib; print(" ".join(f for m in tomllib.load(open(sys.argv[1], "rb")).get("macro", []) for f in m.get("model", [])))' $(ACCESS_CONFIG))
+ACCESS_MACROS = $(shell python3 -c 'import sys, tomllib; print(" ".join(m["name"] for m in tomllib.load(open(sys.argv[1], "rb")).get("macro", [])))' $(ACCESS_CONFIG))
 ACCESS_SRAM = $(KIT_REF)/sg13g2_sram/verilog
 ACCESS_CELLS = $(KIT_REF)/sg13g2_stdcell/verilog
-ACCESS_MODELS = $(foreach macro,$(ACCESS_MACROS),$(ACCESS_SRAM)/$(macro).v) $(ACCESS_OWN_MODELS) \
+ACCESS_MODELS = $(foreach macro,$(ACCESS_MACROS),$(ACCESS_SRAM)/$(macro).v) \
                 $(ACCESS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(ACCESS_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(ACCESS_CELLS)/sg13g2_udp.v $(ACCESS_CELLS)/sg13g2_stdcell.v
@@ -24,7 +23,7 @@ ACCESS_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 macro-access:
 	@mkdir -p $(ACCESS_DIR)
 	@rm -f $(ACCESS_LOG)
-	@test -n "$(ACCESS_MACROS)$(ACCESS_OWN_MODELS)" || { echo "macro-access: no macro in $(ACCESS_CONFIG)"; exit 1; }
+	@test -n "$(ACCESS_MACROS)" || { echo "macro-access: no macro in $(ACCESS_CONFIG)"; exit 1; }
 	@start=$$(date +%s); \
 	poppy sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(ACCESS_MODELS) $(RTL_FILES) $(ACCESS_BENCH) \
 		$(ACCESS_MONITOR) --top jwg_tb +test=$(ACCESS_TEST) $(ACCESS_ARGS) +period_ns=$(ACCESS_PERIOD) \
@@ -38,23 +37,4 @@ macro-access:
 	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(ACCESS_LOG) || ! grep -qx 'ACCESS PASS' $(ACCESS_LOG) \
 		|| [ -z "$$first" ] || [ -z "$$last" ] || [ "$$used" != "$$first $$last" ]; then \
 		grep -v '^FIGURE\|^ACCESS\|^BENCH' $(ACCESS_LOG) | tail -n 20; echo "macro-access: FAILED"; exit 1; \
-	fi
-
-# the testbench's model of the code memory against the kit's behavioural core, pin for pin
-MODEL_LOG := $(ACCESS_DIR)/code_ram_model.log
-MODEL_BENCH := tests/cases/jwg_code_ram_model_tb.sv
-MODEL_ARGS ?=
-
-.PHONY: macro-model
-
-macro-model:
-	@mkdir -p $(ACCESS_DIR)
-	@rm -f $(MODEL_LOG)
-	@poppy sim --timescale 1ns/1ps $(ACCESS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/jwg_fault_pkg.sv \
-		tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv $(MODEL_BENCH) --top jwg_code_ram_model_tb $(MODEL_ARGS) \
-		> $(MODEL_LOG) 2>&1; \
-	status=$$?; \
-	grep -h '^MODEL' $(MODEL_LOG); \
-	if [ $$status -ne 0 ] || ! grep -qx 'MODEL PASS' $(MODEL_LOG); then \
-		grep -v '^MODEL' $(MODEL_LOG) | tail -n 10; echo "macro-model: FAILED"; exit 1; \
 	fi
