@@ -35,7 +35,8 @@ each finding and makes no claim that it has passed.
        or had an access pending. It stayed armed or started one sample late.
      - serious
      - The gate is enabled while the unit is armed, running or draining, or has an access pending.
-     - ``+test=epoch``, on the start cycle and on two identically configured sources.
+     - ``+test=epoch``, on the start cycle and on two identically configured sources, and
+       ``+test=clock_gates`` of the internal testbench.
    * - 1.4
      - A core reset during an APB read returned zero with OKAY. The acknowledge reached the APB
        side one edge before the reset flag, and the reset had cleared the read data.
@@ -227,16 +228,43 @@ found each one.
      - The checkerboard passes of BIST were not seen to run on the single-port macros: a BIST that ran
        the solid background through port A and the checkerboard through port B alone passed every run.
      - moderate
-     - The testbench's model of the code memory can carry a bridge between two bits of one word, which
-       only a checkerboard finds. ``+test=bist`` runs BIST a second time with the bridge and expects
-       BIST_FAIL for the code memory alone.
-     - ``+test=bist``; ``make macro-model`` compares the model with the kit's behavioural core
+     - The internal testbench ``jwg_internal_tb`` bridges two bits of one word in the PDK's model
+       of the code memory, which only a checkerboard finds, and expects BIST_FAIL for the code
+       memory alone. It also checks at the macro's pins that no read of the solid background sees
+       the bridge.
+     - ``+test=bist_bridge`` of the internal testbench
 
 Mutants with no effect at the ports
 ===================================
 
-Three mutants of the sign-off draw survive every testbench run. Each was traced through the RTL by
-hand, not proved, and none can change a port under the specified inputs.
+Four mutants of the sign-off draw change nothing at the ports that the main testbench compared
+against the model. The bist run now also checks that BIST lasts at least its 20,480 commands, which
+catches the first of them. The internal testbench, which looks inside the design, catches the first
+two. At a release run the sign-off command counts the main testbench alone, which catches 27 of the 30
+mutants of the draw (90%) against a bar of 85%; with the internal testbench 28 of 30 are caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Mutant
+     - Change inside the block
+     - Caught by
+   * - Checkerboard toggle of the BIST sequencer inverted
+     - The checkerboard flag is set at the end of the solid pass through port A, so the next pass
+       runs the checkerboard through port B and BIST ends there, after about 10,400 cycles. The
+       single-port macros never see a checkerboard, and a fault-free BIST still passes.
+     - ``+test=bist``, whose BIST ends 10,000 cycles short of its commands, and
+       ``+test=bist_bridge``, in which the bridged code memory word then passes BIST
+   * - Test enable of the clock gate of source 2 held at 1
+     - The gated clock runs while the source is idle. Registers load the same values as before at
+       the first step after arming, and pipeline contents reach the summer only behind the valid
+       flag, so no port differs.
+     - ``+test=clock_gates``, in which the gated clock of source 2 runs after the reset with no
+       unit configured
+
+The other two survive every run of both testbenches. Each was traced through the RTL by hand, not
+proved, and neither can change a port under the specified inputs.
 
 .. list-table::
    :header-rows: 1
@@ -245,18 +273,6 @@ hand, not proved, and none can change a port under the specified inputs.
    * - Mutant
      - Change inside the block
      - Why no port differs
-   * - Test enable of the clock gate of source 2 held at 1
-     - The gated clock runs while the source is idle. Pipeline registers keep loading, and the
-       registers copied from configuration (stop limit, rate flags, clamped chip rate, pulse period)
-       follow configuration writes. Accumulators, generators, chip index, code buffers and the
-       waypoint queue load only at arming, start or a step, so they hold as before. The macros see
-       clock edges with MEN low, which is no operation.
-     - The gate opens at arming in both cases, at least one edge before an epoch can start the
-       source, and configuration is locked from arming on, so the copied registers hold the same
-       value at the first step. Pipeline contents reach the summer only behind the valid flag, and
-       the output register is zero without it. A restart clears the waypoint queue, so a frozen or
-       a cleared prefetch gives the same entries. Register, table and BIST accesses keep the gate
-       open in both cases.
    * - u_regbus.noise_req_valid without reset
      - The flag keeps, for one cycle, the value that it loaded at the edge at which the core reset
        took hold.

@@ -31,7 +31,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/jwg_fault_pkg.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
+# reaches inside the design, which the main bench may not
+[[extra_bench]]
+top = "jwg_internal_tb"
+files = ["model/jwg_model_pkg.sv", "tb/jwg_tb_pkg.sv", "tb/jwg_tb_if.sv", "tb/jwg_bench_pkg.sv",
+         "tests/cases/jwg_internal_tb.sv"]
+plusargs = ["+test=bist_bridge", "+test=clock_gates"]
 
 [[mode]]
 name = "func"

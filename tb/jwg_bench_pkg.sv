@@ -854,6 +854,8 @@ class jwg_bench;
     end
     check(finish >= 0 && finish < start + 25000, $sformatf("BIST still running after %0d cycles", cycle - start));
     $display("FIGURE bist_cycles %0d", finish - start);
+    // the four March C- passes broadcast one command a cycle, 10 x 512 x 4 in all
+    check(finish - start >= 20480, $sformatf("BIST ended after %0d cycles, short of its 20480 commands", finish - start));
     check(status[STATUS_BIST_DONE] && !status[STATUS_BIST_FAIL], $sformatf("STATUS %08h after BIST", status));
     read_check(BIST_FAIL_ADDR, 32'h0);
     forget_tables();
@@ -867,24 +869,6 @@ class jwg_bench;
     arm_source(1);
     stop_source(1);
     read_check(STATUS_ADDR, 32'h0000_0004);
-
-    // Two adjacent bits of one code memory word are bridged in the macro's model. Only the
-    // checkerboard pass through port A can see that, and no other macro may fail.
-    jwg_fault_pkg::code_bridge = 1'b1;
-    write_ok(CTRL_ADDR, 32'h1);
-    start = cycle;
-    finish = -1;
-    while (finish < 0 && cycle < start + 26000) begin
-      clk_wait(400);
-      read_ok(STATUS_ADDR, status);
-      if (!status[STATUS_BIST_RUNNING]) finish = cycle;
-    end
-    jwg_fault_pkg::code_bridge = 1'b0;
-    check(finish >= 0, "BIST with a bridged code memory word never finished");
-    check(status[STATUS_BIST_DONE] && status[STATUS_BIST_FAIL],
-          $sformatf("STATUS %08h after BIST with a bridged code memory word", status));
-    read_check(BIST_FAIL_ADDR, 32'h1 << (3 * num_sources));
-    forget_tables();
   endtask
 
   // two tones, one with random chips, and the noise unit for the reset runs
@@ -1798,9 +1782,8 @@ class jwg_bench;
     clk_wait(100);
   endtask
 
-  task run();
-    void'($value$plusargs("test=%s", test_name));
-    start_up();
+  // a bench that extends this class adds its own runs here
+  virtual task run_test();
     case (test_name)
       "workload": run_workload();
       "virus": run_virus();
@@ -1816,6 +1799,12 @@ class jwg_bench;
       "stop": run_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  task run();
+    void'($value$plusargs("test=%s", test_name));
+    start_up();
+    run_test();
     clk_wait(30);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
