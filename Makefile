@@ -15,6 +15,7 @@ NUM_SOURCES ?= 3
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include scripts/liberty.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include tools/access.mk
@@ -69,12 +70,15 @@ ir-map:
 
 # whole sign-off from committed files: every stage to GDS and the hand-off views, the sign-off command, then the
 # project's own checks on the same layout
+SIGNOFF_CHECKS = clock-check clock-slew scan-check xcheck ir-map check-floorplan check-routed check-keepout \
+  check-abstract check-abstract-fault buffer-classes liberty-check liberty-check-fault macro-access
+
 signoff:
 	$(MAKE) --no-print-directory final THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/jwg.toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in clock-check clock-slew scan-check xcheck ir-map check-floorplan check-routed check-keepout check-abstract check-abstract-fault buffer-classes macro-access; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory -j 6 $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
 # keep-out, TopMetal2 and outline ratio on the final GDS

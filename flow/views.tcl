@@ -38,6 +38,11 @@ set ::env(JWG_MODE) $view_mode
 read_sdc [file join $results views.sdc]
 read_spef $spef
 
+# the reset pins are asynchronous, and the block bounds their path to the synchronizers itself with a path delay
+# that ignores the clock latency. a setup arc against the clock would count the latency of the capture clock into
+# that bound, so the view carries no arc for them.
+set_false_path -from [get_ports {rst_n apb_presetn}]
+
 # every net with a load carries parasitics
 tee -quiet -variable unannotated {report_parasitic_annotation -report_unannotated}
 foreach line [split $unannotated \n] {
