@@ -961,7 +961,7 @@ Synthesis keeps every register. The back end then runs these stages, each saving
 #. routing: global route, repair of slew, load, setup and hold on the global route's wires, antenna
    repair, decap cells, fill cells, detailed route
 #. ECO on the routed database: sign-off's extraction of the routed layout, repair of slew and load
-   with a margin of 15%, of setup with a margin of 0.1 ns and of hold with a margin of 0.1 ns on the
+   with a margin of 15%, of setup with a margin of 0.1 ns and of hold with a margin of 0.05 ns on the
    extracted wires, removal of cells that drive nothing, fill, incremental detailed route
 #. final: netlists, DEF, LEF abstract with the block's outline and the keep-out open, the GDS merge,
    SPEF for the three RC corners, an SDC for each mode and a Liberty view for each corner and mode,
@@ -983,16 +983,18 @@ That estimate is not sign-off's extraction, whose coupling reads differently, an
 +0.027 ns at the fast corner on the code memory's address pins. The ECO stage therefore extracts the
 routed layout with sign-off's engine, rules and corner scaling (the same script as the hand-off
 SPEF), reads the slow and fast parasitics into the repair session, and repairs hold to a margin of
-0.1 ns at both corners. The scan enable is left free for that repair, so that one pass covers the
+0.05 ns at both corners. The scan enable is left free for that repair, so that one pass covers the
 paths of both modes. Setup is kept at its margin of 0.1 ns meanwhile, and is reported again at the
 slow corner on the same database after the repair.
 
-The margin of 0.1 ns keeps the earlier stages' margin. It covers three things: the nets that the
-repair changes, which are timed on the router's estimate until they are extracted again (the
-extraction of the rebuilt layout moved the worst fast-corner hold by less than 0.01 ns), the SRAM
-macros' hold tables, which rise steeply with the input slew, and the difference between the block
-timed alone and timed flat in the chip, which is a few picoseconds. A margin of 0.1 ns costs about
-1,150 delay and buffer cells (about 11,000 um2, 1% of the cell area) on this layout.
+The margin covers the nets that the repair changes, which are timed on the router's estimate until
+they are extracted again, and the difference between the block timed alone and timed flat in the
+chip, which is a few picoseconds. On the rebuilt layout sign-off read the worst fast-corner hold
+0.009 ns better than the repair session. The repair adds whole delay cells, so it overshoots its
+margin: with 0.05 ns the worst hold in the repair session came out at 0.088 ns. A margin of 0.1 ns
+(run hold-margin-0.1) gave 0.128 ns at sign-off but took 1,150 cells (10,995 um2) and put the routed
+utilization at 54.4%, outside the band of 53% +/- 1%. A margin of 0.07 ns took 553 cells and 0.05 ns
+227 cells (2,081 um2).
 
 Unloaded cells
 --------------
@@ -1016,6 +1018,33 @@ reach into the keep-out, must not overlap one another, and must cover the rest o
 may lie in the keep-out. ``make check-abstract-fault`` runs the check on two altered abstracts, one
 whose outline covers the keep-out and one that leaves the west part out, and fails unless the check
 rejects both.
+
+Timing views
+------------
+
+A Liberty view is written for each corner and each mode from the routed layout, its corner's SPEF and
+the mode's constraints, each in a session of its own. ``make liberty-check`` compares every view with
+the block's own timing on the same layout, corner and mode. The block is timed with its parasitics
+and constraints, and the view is timed as the only instance of a wrapper with the same clocks,
+uncertainty, derates, port budgets, driving cells and loads. For every input the check compares the
+latest and earliest arrival at the port that leaves zero setup and hold slack, for every output the
+latest and earliest arrival, and for each clock pin the minimum and maximum clock tree path against
+the block's latency at its registers and macros. It fails on a difference over the tolerance, on an
+arc that only one side has, on a view arc that no constraint reaches and on anything that does not
+read.
+
+The tolerance is 0.02 ns for every arc, and 0.3 ns more for every pF of the input's capacitance on
+setup and hold. Outputs, clock tree paths and the inputs with short nets agree within 0.015 ns at all
+three corners, which is the interpolation of the view's tables and the slew at the ports. The view
+stands an input's RC net in as one pin capacitance, so the driving cell's delay and the net's delay
+divide differently than in the block, and the difference grows with the net: 0.013 ns at 0.117 pF
+and 0.071 ns on the satellite inputs at 0.265 pF (slow corner), against a tolerance of 0.094 ns there.
+
+The reset pins are bounded inside the block by a path delay of 8.5 ns that ignores the clock
+latency. A setup arc against the clock would count the capture clock's latency into that bound (1.85
+ns too optimistic for ``rst_n`` at the slow corner), so the views carry no arc for them and the check
+fails a view that does. ``make liberty-check-fault`` raises the setup table of ``epoch`` by 0.3 ns in a
+copy of the slow functional view and fails unless the check rejects the copy and names that arc.
 
 The project's own checks cover what the sign-off command does not measure:
 
@@ -1062,6 +1091,10 @@ The project's own checks cover what the sign-off command does not measure:
        without a load in the final layout
      - placed, routed and final layouts
      - ``buffer-classes``
+   * - timing views
+     - every arc of each Liberty view within its tolerance of the block's timing, each corner and mode
+     - final layout, SPEF and views
+     - ``liberty-check``, ``liberty-check-fault``
    * - abstract
      - outline on the overlap layer and obstructions of every routing layer cover the die except the
        keep-out, no pin in the keep-out
