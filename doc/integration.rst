@@ -213,8 +213,16 @@ block places no cell, signal wire or supply strap there, and the layout carries 
 routing obstructions over the square on every layer from Metal1 to TopMetal1. The rows stop 1 um
 short of it, so that no cell's n-well reaches into it. ``make check-keepout`` fails the GDS on any
 shape inside the square and on any TopMetal2 or TopVia2 shape. The chip may place its clock
-synthesizer and route on every layer there. The LEF abstract leaves the square open by ending its
-obstructions at the square's edges (section Hand-off views).
+synthesizer and route on every layer there. The LEF abstract gives the block's outline without the
+square on the OVERLAP layer and ends its obstructions at the square's edges (section Hand-off views).
+
+The clock synthesizer is placed in the square after the block, with its outline inside x 1,714.72 to
+2,391 um and y 917.72 to 1,594 um of the block's frame. A chip placer that reads the OVERLAP layer
+treats only the L-shaped outline as occupied. Where a placer takes each macro's SIZE as occupied, the
+synthesizer is placed as a fixed macro (in OpenROAD with place_macro, or as a FIXED component of the
+chip's DEF), and an overlap between the two bounding boxes in the square is expected. A halo around
+the block must not reach into the square. The synthesizer may use every layer up to TopMetal2 inside
+the square.
 
 Scan
 ====
@@ -249,7 +257,7 @@ Hand-off views
 ==============
 
 ``make final`` builds the hand-off views from the routed database in ``build/jwg/final``. Those of
-run closure-1 are described here.
+run closure-2 are described here.
 
 .. list-table::
    :header-rows: 1
@@ -263,12 +271,13 @@ run closure-1 are described here.
      - ``jwg.final.def``
    * - LEF abstract with the pins, the supply taps and the obstructions
      - ``jwg.lef``
-   * - Liberty timing model, slow corner (1.08 V, 125 C, maximum RC)
-     - ``jwg_slow.lib``
-   * - Liberty timing model, typical corner (1.2 V, 25 C, nominal RC)
-     - ``jwg_typ.lib``
-   * - Liberty timing model, fast corner (1.32 V, -40 C with the SRAM macros' -55 C view, minimum RC)
-     - ``jwg_fast.lib``
+   * - Liberty timing model, slow corner (1.08 V, 125 C, maximum RC), modes func and shift
+     - ``jwg_func_slow.lib``, ``jwg_shift_slow.lib``
+   * - Liberty timing model, typical corner (1.2 V, 25 C, nominal RC), modes func and shift
+     - ``jwg_func_typ.lib``, ``jwg_shift_typ.lib``
+   * - Liberty timing model, fast corner (1.32 V, -40 C with the SRAM macros' -55 C view, minimum RC),
+       modes func and shift
+     - ``jwg_func_fast.lib``, ``jwg_shift_fast.lib``
    * - netlist of every placed cell
      - ``jwg.final.v``
    * - netlist without fill, decap, tap and antenna cells
@@ -280,22 +289,65 @@ run closure-1 are described here.
    * - SDC for each mode
      - ``jwg.func.sdc``, ``jwg.shift.sdc``, and ``jwg.sdc`` as a copy of the functional mode
 
-The abstract blocks Metal1 to TopMetal1 over the block's own area with two rectangles a layer, a band
-along the south edge up to y = 917.72 um and the part west of x = 1,714.72 um, so the keep-out at the
-north-east corner stays open. The outline given by SIZE is the full 2,391 x 1,594 um rectangle, so a
-chip placer that takes a block's bounding box as occupied must be told that the square is free.
-TopMetal2 is not blocked anywhere.
+The abstract gives the block's rectilinear outline on the OVERLAP layer as two rectangles, a band along
+the south edge up to y = 917.72 um and the part west of x = 1,714.72 um, and blocks Metal1 to
+TopMetal1 with the same two rectangles, so the keep-out at the north-east corner stays open. SIZE is
+the full 2,391 x 1,594 um rectangle, since LEF gives a block's size only as a rectangle. TopMetal2 is
+not blocked anywhere. ``make check-abstract`` fails the abstract where the outline or an obstruction
+reaches into the keep-out or leaves part of the block uncovered.
 
 The parasitics are extracted once with the kit's OpenRCX rules and the technology LEF's via
 resistances, and scaled as sign-off scales them: ground and coupling capacitance are multiplied by
 1.12 at maximum RC and 0.88 at minimum RC, and resistance is unchanged. On the layout of run
-closure-1 every net equals sign-off's own extraction at all three corners.
+closure-1 every net equalled sign-off's own extraction at all three corners, and the same script
+gives the ECO stage its parasitics.
 
-Each Liberty view is written in a session of its own from its corner's SPEF and the functional
-constraints, with the driving cell taken off the clock ports, because the model would otherwise
-count its delay into every arc. Data inputs keep their driver and outputs their loads. The model
-leaves out exceptions with -through or -to. The shift mode has no Liberty view, and the views have
-not been compared with sign-off timing.
+Each Liberty view is written in a session of its own from its corner's SPEF and its mode's
+constraints, with the driving cell taken off the clock ports, because the model would otherwise count
+its delay into every arc. Data inputs keep their driver and outputs their loads. ``make liberty-check``
+compares every arc of the six views with the block's own timing on the same layout (specification,
+section Timing views). The worst differences of run closure-2, view minus block, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Clock to output, max and min
+     - Clock tree path, min and max
+   * - func and shift, slow
+     - -0.071 ns
+     - -0.062 ns
+     - +0.009, +0.007 ns
+     - +0.007, +0.007 ns
+   * - func and shift, typical
+     - -0.053 ns
+     - -0.046 ns
+     - +0.008, +0.005 ns
+     - +0.005, +0.006 ns
+   * - func and shift, fast
+     - -0.037 ns
+     - -0.032 ns
+     - +0.005, +0.004 ns
+     - +0.004, +0.004 ns
+
+The largest input differences are on the satellite inputs, whose long nets the view holds as one pin
+capacitance. There the view asks up to 0.071 ns more setup and up to 0.062 ns less hold than the
+block, so hold at the satellite inputs must be met with 0.062 ns in hand at the slow corner (0.032 ns
+at the fast one).
+
+The model leaves out:
+
+* paths inside the block, which are signed off with the block;
+* the reset pins ``rst_n`` and ``apb_presetn``, which have no arc. They are asynchronous, and the
+  block bounds their path to the synchronizers at 8.5 ns itself, so the chip need only deliver them
+  free of glitches;
+* on-chip variation on its clock-to-output delays and clock tree paths, which are nominal and take
+  the chip's own derates. The setup and hold tables already hold the block's 5% derates;
+* the pulse-width and period limits of the clock pins, which it gives but the check does not compare;
+* exceptions with -through or -to inside the block, and the inputs that the block does not read
+  (``apb_penable``, ``apb_pprot`` and ``apb_paddr[1:0]``), which have no arc.
 
 Each mode's SDC holds the constraints as the timing tool read them after the clock tree, with
 propagated clocks and port budgets against a register clock pin, and no ``source`` command or path of

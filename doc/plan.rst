@@ -990,7 +990,7 @@ slow corner on the same database after the repair.
 The margin covers the nets that the repair changes, which are timed on the router's estimate until
 they are extracted again, and the difference between the block timed alone and timed flat in the
 chip, which is a few picoseconds. On the rebuilt layout sign-off read the worst fast-corner hold
-0.009 ns better than the repair session. The repair adds whole delay cells, so it overshoots its
+0.009 to 0.012 ns better than the repair session (runs hold-margin-0.1 and closure-2). The repair adds whole delay cells, so it overshoots its
 margin: with 0.05 ns the worst hold in the repair session came out at 0.088 ns. A margin of 0.1 ns
 (run hold-margin-0.1) gave 0.128 ns at sign-off but took 1,150 cells (10,995 um2) and put the routed
 utilization at 54.4%, outside the band of 53% +/- 1%. A margin of 0.07 ns took 553 cells and 0.05 ns
