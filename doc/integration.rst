@@ -31,7 +31,7 @@ Clocks
 Both clock pins are assumed to be driven by ``sg13g2_buf_8``. The block has no generated clock, and
 the two clocks cross only through synchronizers inside it. The clock tree inside the block is built
 to an insertion delay of at most 3.0 ns, so that the chip can balance it against the satellite
-generator, and to a skew of at most 0.6 ns at the slow corner. On the layout of run closure-1 it has
+generator, and to a skew of at most 0.6 ns at the slow corner. On the layout of run closure-2 it has
 an insertion delay of 2.265 ns and a skew of 0.332 ns over 8,338 sinks, 26 macro clock pins included,
 and the worst slew on the clock network is 0.233 ns at the slow corner.
 
@@ -185,8 +185,8 @@ all:
 
 The block's own grid is held to 1.66% static drop per rail (19.9 mV at 1.2 V) at the power-virus
 current, from the taps to the cells. The chip's drop to the taps comes on top of that. At the
-power-virus vector and the typical corner the block draws 140.1 mW, 117 mA through each rail (run
-closure-1).
+power-virus vector and the typical corner the block draws 140.2 mW, 117 mA through each rail (run
+closure-2).
 
 .. list-table::
    :header-rows: 1
@@ -195,10 +195,10 @@ closure-1).
      - Worst drop
      - Location (um)
    * - VDD
-     - 9.38 mV (0.78%)
+     - 9.39 mV (0.78%)
      - x 1,656, y 1,331, at the keep-out's west edge
    * - VSS
-     - 8.88 mV (0.74%)
+     - 8.89 mV (0.74%)
      - x 1,708, y 1,070, at the keep-out's west edge
 
 At 1.2 times the virus current the block's drop is 0.94%, so the chip's TopMetal2 drop to the taps may

@@ -990,11 +990,11 @@ slow corner on the same database after the repair.
 The margin covers the nets that the repair changes, which are timed on the router's estimate until
 they are extracted again, and the difference between the block timed alone and timed flat in the
 chip, which is a few picoseconds. On the rebuilt layout sign-off read the worst fast-corner hold
-0.009 to 0.012 ns better than the repair session (runs hold-margin-0.1 and closure-2). The repair adds whole delay cells, so it overshoots its
-margin: with 0.05 ns the worst hold in the repair session came out at 0.088 ns. A margin of 0.1 ns
-(run hold-margin-0.1) gave 0.128 ns at sign-off but took 1,150 cells (10,995 um2) and put the routed
-utilization at 54.4%, outside the band of 53% +/- 1%. A margin of 0.07 ns took 553 cells and 0.05 ns
-227 cells (2,081 um2).
+0.009 to 0.012 ns better than the repair session (runs hold-margin-0.1 and closure-2). The repair
+adds whole delay cells, so it overshoots its margin: with 0.05 ns the worst hold in the repair
+session came out at 0.088 ns. A margin of 0.1 ns (run hold-margin-0.1) gave 0.128 ns at sign-off but
+took 1,150 cells (10,995 um2) and put the routed utilization at 54.4%, outside the band of 52 to
+54%. A margin of 0.07 ns took 553 cells and 0.05 ns 227 cells (2,081 um2).
 
 Unloaded cells
 --------------
@@ -1129,5 +1129,8 @@ the run record failed. The causes and fixes are in the run record of signoff-1. 
 frozen outline through the whole sign-off and gave SIGNOFF PASS with 29 checks passed, but the power
 was averaged over the whole virus run and the south-east region missed the first band of 50 to 60%.
 closure-1 rebuilt the layout with the power-virus window, the buffer trees, the decap cells and the
-design rules, and gave SIGNOFF PASS with 29 checks passed and every project check passing. The block
-is signed off on that run.
+design rules, and gave SIGNOFF PASS with 29 checks passed and every project check passing.
+hold-margin-0.1 repaired hold on sign-off's extraction with a margin of 0.1 ns and failed the routed
+utilization band, so the margin became 0.05 ns. closure-2 took that layout, with the checked timing
+views, the abstract's outline and the kit's macro models, through the whole sign-off with SIGNOFF PASS
+and every project check passing. The block is signed off on that run.

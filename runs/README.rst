@@ -98,3 +98,35 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,059,787
      - release-1.0.rst
+   * - hold-margin-0.1
+     - 7defc36
+     - whole sign-off run with hold repaired on sign-off's extraction at a margin of 0.1 ns, SIGNOFF PASS,
+       routed utilization check failed at 54.4%
+     - +0.619
+     - 0
+     - +0.128
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,071,804
+     - hold-margin-0.1.rst
+   * - closure-2
+     - 55e295f
+     - whole sign-off run with the hold margin at 0.05 ns, six checked timing views, the abstract's outline and
+       the kit's macro models, SIGNOFF PASS and every project check
+     - +0.621
+     - 0
+     - +0.100
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,061,976
+     - closure-2.rst
+   * - release-1.1
+     - d51ce6f
+     - clean checkout, ``make signoff`` with ``--release``, SIGNOFF PASS and every project check
+     - +0.621
+     - 0
+     - +0.100
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,061,976
+     - release-1.1.rst
