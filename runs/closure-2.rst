@@ -86,11 +86,72 @@ block's path delay of 8.5 ns, 1.85 ns too optimistic at the slow corner. The vie
 .. code-block:: text
 
    liberty func slow: setup -0.071 hold -0.062 output_max +0.009 output_min +0.007 tree_min +0.007 tree_max +0.007 ns, 0 over, 0 missing, 0 other: pass
+   liberty func typ: setup -0.053 hold -0.046 output_max +0.008 output_min +0.005 tree_min +0.005 tree_max +0.006 ns, 0 over, 0 missing, 0 other: pass
    liberty func fast: setup -0.037 hold -0.032 output_max +0.005 output_min +0.004 tree_min +0.004 tree_max +0.004 ns, 0 over, 0 missing, 0 other: pass
    liberty shift slow: setup -0.071 hold -0.062 output_max +0.009 output_min +0.007 tree_min +0.007 tree_max +0.007 ns, 0 over, 0 missing, 0 other: pass
+   liberty shift typ: setup -0.053 hold -0.046 output_max +0.008 output_min +0.005 tree_min +0.005 tree_max +0.006 ns, 0 over, 0 missing, 0 other: pass
+   liberty shift fast: setup -0.037 hold -0.032 output_max +0.005 output_min +0.004 tree_min +0.004 tree_max +0.004 ns, 0 over, 0 missing, 0 other: pass
    liberty-check-fault: the check fails on the shifted view and names the setup arc of epoch
 
-The full table is in the integration notes, section Hand-off views.
+Worst difference, view minus block, in ns; the tolerance is 0.02 ns, and 0.3 ns more a pF of the input's
+capacitance for setup and hold (0.094 ns on the satellite inputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Output max
+     - Output min
+     - Tree min
+     - Tree max
+   * - func, slow
+     - -0.071
+     - -0.062
+     - +0.009
+     - +0.007
+     - +0.007
+     - +0.007
+   * - func, typical
+     - -0.053
+     - -0.046
+     - +0.008
+     - +0.005
+     - +0.005
+     - +0.006
+   * - func, fast
+     - -0.037
+     - -0.032
+     - +0.005
+     - +0.004
+     - +0.004
+     - +0.004
+   * - shift, slow
+     - -0.071
+     - -0.062
+     - +0.009
+     - +0.007
+     - +0.007
+     - +0.007
+   * - shift, typical
+     - -0.053
+     - -0.046
+     - +0.008
+     - +0.005
+     - +0.005
+     - +0.006
+   * - shift, fast
+     - -0.037
+     - -0.032
+     - +0.005
+     - +0.004
+     - +0.004
+     - +0.004
+
+Each functional view gives 761 rows, five of them the reset pins' path delays, which the view leaves without an
+arc, and each shift view 756, none missing. The shift views give the same worst differences as the functional
+ones.
 
 Macro models
 ------------
