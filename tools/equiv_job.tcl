@@ -1,7 +1,7 @@
-lassign $argv job_dir netlist stages
-set libraries [lrange $argv 3 end]
+lassign $argv job_dir top netlist stages
+set libraries [lrange $argv 4 end]
 if {![llength $libraries]} {
-    puts stderr "usage: tclsh tools/equiv_job.tcl JOB_DIR NETLIST STAGES LIBERTY.."
+    puts stderr "usage: tclsh tools/equiv_job.tcl JOB_DIR TOP NETLIST STAGES LIBERTY.."
     exit 2
 }
 foreach path [list $netlist $stages $job_dir/in/ref.v $job_dir/in/ref.findings {*}$libraries] {
@@ -16,8 +16,8 @@ foreach path [list $netlist $stages $job_dir/in/ref.v $job_dir/in/ref.findings {
 set handle [open $netlist]
 set text [read $handle]
 close $handle
-if {![regexp -indices {module\s+jwg\s*\(([^;]*)\)\s*;} $text -> header]} {
-    puts stderr "equiv_job: no module jwg in $netlist"
+if {![regexp -indices "module\\s+$top\\s*\\((\[^;\]*)\\)\\s*;" $text -> header]} {
+    puts stderr "equiv_job: no module $top in $netlist"
     exit 2
 }
 set ports {}
@@ -33,7 +33,7 @@ if {![regsub {(\n\s*)output(\s+\[16:0\]\s+scan_out\s*;)} $text {\1wire\2} text]}
     exit 2
 }
 file mkdir $job_dir/in
-set handle [open $job_dir/in/jwg.v w]
+set handle [open $job_dir/in/$top.v w]
 puts -nonewline $handle $text
 close $handle
 
@@ -55,9 +55,9 @@ close $handle
 set job [open $job_dir/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
-puts $job "  - \['in/jwg.v', 'in/ref.v.boxes'\]"
-puts $job "verilog_design1_top: 'jwg'"
-puts $job "verilog_design2_top: 'jwg'"
+puts $job "  - \['in/$top.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: '$top'"
+puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \['[join $libraries "', '"]'\]"
 puts $job "mode: replace"
 puts $job "golden_x: $golden_x"

@@ -1,7 +1,7 @@
 # scan shift check on the final netlist
 SCAN_DIR := $(BUILD)/scan_check
 SCAN_LOG := $(SCAN_DIR)/scan_check.log
-SCAN_NETLIST ?= $(BUILD)/final/jwg.final.v
+SCAN_NETLIST ?= $(BUILD)/final/$(LEVEL).final.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.tsv
 SCAN_BENCH := tests/cases/jwg_scan_tb.sv
 SCAN_GATE_MODEL := tests/cases/sg13g2_slgcp_1.v

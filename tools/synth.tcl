@@ -1,6 +1,7 @@
-lassign $argv file_list sdc_file out_dir num_sources
-if {$num_sources eq ""} {
-    error "usage: gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR NUM_SOURCES"
+lassign $argv file_list sdc_file out_dir top
+set arguments [lrange $argv 4 end]
+if {$top eq ""} {
+    error "usage: gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR TOP \[NAME=VALUE ...\] \[FILE ...\]"
 }
 file mkdir $out_dir
 
@@ -56,7 +57,17 @@ foreach line [split [read $handle] \n] {
     }
 }
 close $handle
-read_rtl -top jwg -parameter NUM_SOURCES=$num_sources {*}$includes {*}$sources
+
+# a level's own top follows the block's files, and its parameters are given as NAME=VALUE
+set parameters {}
+foreach argument $arguments {
+    if {[string match *=* $argument]} {
+        lappend parameters -parameter $argument
+    } else {
+        lappend sources $argument
+    }
+}
+read_rtl -top $top {*}$parameters {*}$includes {*}$sources
 
 # registers stay as written, each with the polarity of the source
 set_keep_registers
@@ -77,7 +88,7 @@ set_timing_derate -late -cell_delay 1.10
 synthesize -stages $out_dir/stages
 
 # netlist
-write_netlist -flat -paths $out_dir/jwg.synth.v
+write_netlist -flat -paths $out_dir/$top.synth.v
 
 # reports
 report_results > $out_dir/results.txt
@@ -97,7 +108,7 @@ foreach cell [get_cells *] {
     set logic [expr {!$buffer && ![string match sg13g2_tie* $master] && ![get_property $cell is_macro]}]
     set register [string match sg13g2_*df* $master]
     set levels [lrange [split $name /] 0 end-1]
-    set paths [list jwg]
+    set paths [list $top]
     for {set depth 1} {$depth <= [llength $levels]} {incr depth} {
         lappend paths [join [lrange $levels 0 [expr {$depth - 1}]] /]
     }

@@ -10,8 +10,8 @@ SDC := constraints/jwg.sdc
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/jwg.synth.v
-SYNTH_SDC := $(SYNTH_DIR)/jwg.synth.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).synth.v
+SYNTH_SDC := $(SYNTH_DIR)/$(LEVEL).synth.sdc
 
 .PHONY: synth equiv
 
@@ -21,14 +21,15 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
 $(SYNTH_DIR)/parameters: FORCE
 	@mkdir -p $(@D)
-	@echo NUM_SOURCES=$(NUM_SOURCES) | cmp -s - $@ || echo NUM_SOURCES=$(NUM_SOURCES) > $@
+	@echo $(LEVEL) $(LEVEL_PARAMETERS) | cmp -s - $@ || echo $(LEVEL) $(LEVEL_PARAMETERS) > $@
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC) $(SYNTH_DIR)/parameters
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(LEVEL_RTL) $(SDC) $(SYNTH_DIR)/parameters
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(RTL_LIST) $(SDC) $(SYNTH_DIR) $(NUM_SOURCES) \
+	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(RTL_LIST) $(SDC) $(SYNTH_DIR) $(LEVEL) \
+		$(LEVEL_PARAMETERS) $(LEVEL_RTL) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-04[012]' $(SYNTH_DIR)/synth.log
-	@sed -n '1p;/^jwg /p' $(SYNTH_DIR)/units.txt
+	@sed -n '1p;/^$(LEVEL) /p' $(SYNTH_DIR)/units.txt
 
 $(SYNTH_SDC): $(SDC)
 	@mkdir -p $(@D)
@@ -36,15 +37,15 @@ $(SYNTH_SDC): $(SDC)
 
 # equivalence of the netlist after global placement, scan stitched
 # the checker refuses paths through a link, so it runs in the real folder with its inputs one level below
-EQUIV_NETLIST ?= $(BUILD)/place/jwg.place.v
+EQUIV_NETLIST ?= $(BUILD)/place/$(LEVEL).place.v
 EQUIV_DIR := $(BUILD)/equiv
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top jwg -G NUM_SOURCES=$(NUM_SOURCES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v -F $(RTL_LIST) > $(EQUIV_DIR)/ref.log 2>&1 \
+	gatesyn ref --top $(LEVEL) $(addprefix -G ,$(LEVEL_PARAMETERS)) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v -F $(RTL_LIST) $(LEVEL_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
-	tclsh tools/equiv_job.tcl $$(realpath $(EQUIV_DIR)) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(SLOW_LIBS)
+	tclsh tools/equiv_job.tcl $$(realpath $(EQUIV_DIR)) $(LEVEL) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(SLOW_LIBS)
 	folder=$$(realpath $(EQUIV_DIR)); cd $$folder && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -n 3 $$folder/run.log; exit $$status
