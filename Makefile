@@ -2,15 +2,31 @@
 #   make bench       testbench runs on the RTL (sign-off groups lock, design, bench)
 #   make synth       synthesis at the slow corner
 #   make place       floorplan, grid, scan, placement
-#   make ci          what continuous integration runs
+#   make ci          what continuous integration runs, for both levels
 #   make signoff     every level from a clean checkout, then the sign-off command and the project's checks
+# LEVEL=jwg4 selects the four-source derivative; the block jwg is the default.
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
-BUILD := build/jwg
 THREADS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
-NUM_SOURCES ?= 3
+
+# levels
+# the block at three sources, and its derivative, a wrapper that sets four
+LEVELS := jwg jwg4
+LEVEL ?= jwg
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is '$(LEVEL)', not one of $(LEVELS))
+endif
+BUILD := build/$(LEVEL)
+NUM_SOURCES_jwg := 3
+NUM_SOURCES_jwg4 := 4
+NUM_SOURCES := $(NUM_SOURCES_$(LEVEL))
+LEVEL_PARAMETERS_jwg := NUM_SOURCES=3
+LEVEL_PARAMETERS := $(LEVEL_PARAMETERS_$(LEVEL))
+LEVEL_RTL_jwg4 := rtl/jwg4.sv
+LEVEL_RTL := $(LEVEL_RTL_$(LEVEL))
+export FLOW_LEVEL := $(LEVEL)
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -23,7 +39,7 @@ include tools/access.mk
 .PHONY: bench early check-floorplan ci signoff clean
 
 bench:
-	signoff run signoff/jwg.toml --only lock,design,bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench
 
 clean:
 	rm -rf $(BUILD) build/signoff
@@ -47,23 +63,23 @@ ci:
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-bench:
-	signoff run signoff/jwg.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
 
 ci-flow: place
 
 early: $(BUILD)/place.def
-	signoff run signoff/jwg.toml --early $(BUILD)/place.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def
 
 # layout overview for the README
 # the layout view holds too many shades for a small PNG, so the picture is reduced to 48 colours
-doc/layout.png: $(BUILD)/final/jwg.final.def flow/overview.tcl
+doc/layout.png: $(BUILD)/final/$(LEVEL).final.def flow/overview.tcl
 	@mkdir -p $(BUILD)/logs
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/layout_overview.png \
 	  $(PICTURE) -gui flow/overview.tcl > $(BUILD)/logs/readme_picture.log 2>&1
 	magick $(BUILD)/layout_overview.png +dither -colors 48 -strip $@
 
 # per-rail IR map at the power-virus workload, from the latest whole sign-off run
-SIGNOFF_OUT ?= build/signoff/jwg
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_ARGS ?=
 ir-map:
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir doc/ir --supply 1.2 --limit 1.66
@@ -76,25 +92,25 @@ SIGNOFF_CHECKS = clock-check clock-slew scan-check xcheck ir-map check-floorplan
 signoff:
 	$(MAKE) --no-print-directory final THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/jwg.toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -j 6 $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
 # keep-out, TopMetal2 and outline ratio on the final GDS
-check-keepout: $(BUILD)/final/jwg.final.gds
+check-keepout: $(BUILD)/final/$(LEVEL).final.gds
 	$(PYTHON_EXE) scripts/check_keepout.py $<
 
 # the abstract's outline and obstructions against the die and the keep-out
-ABSTRACT_CHECK = ABSTRACT_DEF=$(FINAL_DIR)/jwg.final.def $(OPENROAD) scripts/check_abstract.tcl
+ABSTRACT_CHECK = ABSTRACT_DEF=$(FINAL_DIR)/$(LEVEL).final.def $(OPENROAD) scripts/check_abstract.tcl
 ABSTRACT_FAULTS = $(BUILD)/reports/abstract_faults
 
 .PHONY: check-abstract check-abstract-fault
-check-abstract: $(FINAL_DIR)/jwg.lef $(FINAL_DIR)/jwg.final.def
+check-abstract: $(FINAL_DIR)/$(LEVEL).lef $(FINAL_DIR)/$(LEVEL).final.def
 	ABSTRACT_LEF=$< $(ABSTRACT_CHECK)
 
 # the check must fail on an outline that covers the keep-out and on one that leaves the west part out
-check-abstract-fault: $(FINAL_DIR)/jwg.lef $(FINAL_DIR)/jwg.final.def
+check-abstract-fault: $(FINAL_DIR)/$(LEVEL).lef $(FINAL_DIR)/$(LEVEL).final.def
 	@mkdir -p $(ABSTRACT_FAULTS)
 	awk '/LAYER OVERLAP/ {outline = 1} outline && /RECT/ && ++rect == 2 {$$4 = "2391.000"} /LAYER Metal1/ {outline = 0} {print}' \
 	  $< > $(ABSTRACT_FAULTS)/covers_keepout.lef
@@ -108,6 +124,6 @@ check-abstract-fault: $(FINAL_DIR)/jwg.lef $(FINAL_DIR)/jwg.final.def
 	done
 
 # floorplan, utilization and scan targets on the routed design
-check-routed: $(BUILD)/final/jwg.final.def
+check-routed: $(BUILD)/final/$(LEVEL).final.def
 	CHECK_ROUTED=1 CHECK_DEF=$< CHECK_CHAINS=$(BUILD)/scan_chains.tsv \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_routed.txt; exit $${PIPESTATUS[0]}

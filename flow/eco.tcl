@@ -5,8 +5,6 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 set block [ord::get_db_block]
-# hold margin at sign-off's extraction, derived in the plan
-set hold_margin 0.05
 
 # extracted wires
 # the parasitics are sign-off's own extraction of the routed layout, with the capacitance scaled by 1.12 at the

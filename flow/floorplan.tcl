@@ -19,8 +19,6 @@ proc microns {dbu} {
 
 # outline
 # the south inset is wider because it holds the TopMetal1 supply bus.
-set die_width 2391.0
-set die_height 1594.0
 set inset_south 40.0
 set inset_other 10.0
 initialize_floorplan -site CoreSite \
@@ -98,6 +96,9 @@ foreach inst [$block getInsts] {
 }
 if {$macro_count != 3 * $sources + 1} {
   error "the netlist has $macro_count macros, of which the floorplan places [expr {3 * $sources + 1}]"
+}
+if {$sources != $level_sources} {
+  error "the netlist has $sources sources, level $design has $level_sources"
 }
 
 # macro rows
@@ -193,14 +194,15 @@ foreach inst [concat $waypoint $sine $code] {
 
 # middle column
 set middle_rows [lmap inst $delay {list $inst}]
-set middle_channels [place_column $middle_rows [expr {$west_edge + $halo}]]
+set middle_channels [place_column $middle_rows [expr {$west_edge + $halo + $west_strip}]]
 
 set middle_edge 0
 foreach inst $delay {
   set middle_edge [expr {max($middle_edge, [microns [[$inst getBBox] xMax]])}]
 }
-if {$middle_edge + $halo > $keepout_x + 1e-6} {
-  error "the middle column and its halo end at [expr {$middle_edge + $halo}], inside the keep-out at $keepout_x"
+set middle_end [expr {$middle_edge + $halo + $middle_strip}]
+if {$middle_end > $keepout_x + 1e-6} {
+  error "the middle column ends at $middle_end, inside the keep-out at $keepout_x"
 }
 
 # halos
@@ -295,7 +297,7 @@ place_edge $east_pins east Metal3 [snap_up $first 0 $track] $pin_pitch
 
 # clock, reset, test and apb east of the middle column
 set south_pins [ports_like {clk rst_n test_mode scan_en scan_in* scan_out* apb_pclk apb_presetn apb_*}]
-set south_start [expr {$middle_edge + $halo + 20.0}]
+set south_start [expr {$middle_end + 20.0}]
 set south_step [expr {floor(($core_x1 - 20.0 - $south_start) / ([llength $south_pins] - 1) / $site_width) * $site_width}]
 place_edge $south_pins south Metal2 [snap_up $south_start 0 $site_width] $south_step
 

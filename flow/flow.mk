@@ -1,8 +1,9 @@
-NETLIST ?= $(BUILD)/synth/jwg.synth.v
+NETLIST ?= $(BUILD)/synth/$(LEVEL).synth.v
 SDC_FILE ?= constraints/jwg.sdc
 OPENROAD = openroad -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD)
 STAGE_TIME = /usr/bin/time -f "%e s elapsed, %M kB peak"
+LEVEL_SETTINGS = flow/levels/$(LEVEL).tcl
 
 export RESULTS_DIR = $(abspath $(BUILD))
 export NETLIST
@@ -11,10 +12,10 @@ export THREADS
 
 # a stage reruns only when the checksums of its inputs change: its scripts, netlist or constraints, the
 # thread count or the previous stage's database.
-stage_inputs_floorplan = flow/setup.tcl flow/floorplan.tcl $(NETLIST)
-stage_inputs_scan = flow/setup.tcl flow/scan.tcl $(BUILD)/floorplan.odb
-stage_inputs_pdn = flow/setup.tcl flow/pdn.tcl $(BUILD)/scan.odb
-stage_inputs_place = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/buffer_trees.tcl $(BUILD)/pdn.odb $(SDC_FILE)
+stage_inputs_floorplan = flow/setup.tcl $(LEVEL_SETTINGS) flow/floorplan.tcl $(NETLIST)
+stage_inputs_scan = flow/setup.tcl $(LEVEL_SETTINGS) flow/scan.tcl $(BUILD)/floorplan.odb
+stage_inputs_pdn = flow/setup.tcl $(LEVEL_SETTINGS) flow/pdn.tcl $(BUILD)/scan.odb
+stage_inputs_place = flow/setup.tcl $(LEVEL_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/buffer_trees.tcl $(BUILD)/pdn.odb $(SDC_FILE)
 
 .PHONY: floorplan scan pdn place check-floorplan FORCE
 
@@ -50,23 +51,23 @@ check-floorplan: $(BUILD)/place.odb
 	  exit $${PIPESTATUS[0]}
 
 # netlist for equivalence
-$(BUILD)/place/jwg.place.v: $(BUILD)/place.odb
+$(BUILD)/place/$(LEVEL).place.v: $(BUILD)/place.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/place.v $@
 
 # clock tree, routing and hand-off views
-stage_inputs_cts = flow/setup.tcl flow/cts.tcl $(BUILD)/place.odb $(SDC_FILE)
-stage_inputs_route = flow/setup.tcl flow/route.tcl $(BUILD)/cts.odb $(SDC_FILE)
-stage_inputs_eco = flow/setup.tcl flow/eco.tcl flow/extract.tcl $(BUILD)/route.odb $(SDC_FILE)
-stage_inputs_final = flow/setup.tcl flow/final.tcl $(BUILD)/eco.odb $(SDC_FILE)
+stage_inputs_cts = flow/setup.tcl $(LEVEL_SETTINGS) flow/cts.tcl $(BUILD)/place.odb $(SDC_FILE)
+stage_inputs_route = flow/setup.tcl $(LEVEL_SETTINGS) flow/route.tcl $(BUILD)/cts.odb $(SDC_FILE)
+stage_inputs_eco = flow/setup.tcl $(LEVEL_SETTINGS) flow/eco.tcl flow/extract.tcl $(BUILD)/route.odb $(SDC_FILE)
+stage_inputs_final = flow/setup.tcl $(LEVEL_SETTINGS) flow/final.tcl $(BUILD)/eco.odb $(SDC_FILE)
 FINAL_DIR = $(BUILD)/final
 FINAL_CORNERS = slow typ fast
 ECO_SPEF = $(FINAL_CORNERS:%=$(BUILD)/eco/route.%.spef)
 FINAL_MODES = func shift
-FINAL_LAYOUT = jwg.final.def jwg.lef jwg.final.v jwg.final.logic.v jwg.final.pg.v
-FINAL_LIBERTY = $(foreach mode,$(FINAL_MODES),$(FINAL_CORNERS:%=jwg_$(mode)_%.lib))
-FINAL_VIEWS = $(FINAL_LAYOUT) jwg.final.gds jwg.sdc $(FINAL_CORNERS:%=jwg.%.spef) $(FINAL_LIBERTY) \
-  $(FINAL_MODES:%=jwg.%.sdc)
+FINAL_LAYOUT = $(LEVEL).final.def $(LEVEL).lef $(LEVEL).final.v $(LEVEL).final.logic.v $(LEVEL).final.pg.v
+FINAL_LIBERTY = $(foreach mode,$(FINAL_MODES),$(FINAL_CORNERS:%=$(LEVEL)_$(mode)_%.lib))
+FINAL_VIEWS = $(FINAL_LAYOUT) $(LEVEL).final.gds $(LEVEL).sdc $(FINAL_CORNERS:%=$(LEVEL).%.spef) $(FINAL_LIBERTY) \
+  $(FINAL_MODES:%=$(LEVEL).%.sdc)
 
 .PHONY: cts route eco final clock-check
 
@@ -98,14 +99,14 @@ $(ECO_SPEF) &: $(BUILD)/route.odb flow/extract.tcl
 
 # parasitics of the three RC corners
 # the extraction runs in OpenROAD, with the engine and rules of sign-off (tools/README.rst)
-$(FINAL_CORNERS:%=$(FINAL_DIR)/jwg.%.spef) &: $(FINAL_DIR)/jwg.final.def flow/extract.tcl
-	set -o pipefail; EXTRACT_DEF=$< EXTRACT_PREFIX=$(FINAL_DIR)/jwg $(STAGE_TIME) -o $(BUILD)/logs/extract.time \
+$(FINAL_CORNERS:%=$(FINAL_DIR)/$(LEVEL).%.spef) &: $(FINAL_DIR)/$(LEVEL).final.def flow/extract.tcl
+	set -o pipefail; EXTRACT_DEF=$< EXTRACT_PREFIX=$(FINAL_DIR)/$(LEVEL) $(STAGE_TIME) -o $(BUILD)/logs/extract.time \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract.log
 	@cat $(BUILD)/logs/extract.time
 
 # each timing view, one per mode and corner, is written in a session of its own
 define liberty_view
-$(FINAL_DIR)/jwg_$(1)_$(2).lib: $(BUILD)/final.odb $(FINAL_DIR)/jwg.$(2).spef $(BUILD)/views.sdc flow/views.tcl
+$(FINAL_DIR)/$(LEVEL)_$(1)_$(2).lib: $(BUILD)/final.odb $(FINAL_DIR)/$(LEVEL).$(2).spef $(BUILD)/views.sdc flow/views.tcl
 	set -o pipefail; VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(STAGE_TIME) -o $(BUILD)/logs/views_$(1)_$(2).time \
 	  $$(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$(1)_$(2).log
 	@cat $(BUILD)/logs/views_$(1)_$(2).time
@@ -115,25 +116,25 @@ $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call li
 # constraints of each mode, read in a session of that mode and written out whole
 # a written file must not source another file or name a path of the machine that built it
 SDC_MACHINE_PATTERN = (^|[[:space:];{[])source[[:space:]]|(^|[[:space:]"{])/[[:alnum:]_.-]+/
-$(FINAL_MODES:%=$(FINAL_DIR)/jwg.%.sdc): $(FINAL_DIR)/jwg.%.sdc: $(BUILD)/final.odb $(FINAL_DIR)/jwg.slow.spef \
-    $(FINAL_DIR)/jwg.fast.spef $(SDC_FILE) flow/setup.tcl flow/modes.tcl
+$(FINAL_MODES:%=$(FINAL_DIR)/$(LEVEL).%.sdc): $(FINAL_DIR)/$(LEVEL).%.sdc: $(BUILD)/final.odb $(FINAL_DIR)/$(LEVEL).slow.spef \
+    $(FINAL_DIR)/$(LEVEL).fast.spef $(SDC_FILE) flow/setup.tcl $(LEVEL_SETTINGS) flow/modes.tcl
 	set -o pipefail; VIEW_MODE=$* $(STAGE_TIME) -o $(BUILD)/logs/sdc_$*.time $(PNR) flow/modes.tcl 2>&1 \
 	  | tee $(BUILD)/logs/sdc_$*.log
 	@cat $(BUILD)/logs/sdc_$*.time
 	@if grep -n -E '$(SDC_MACHINE_PATTERN)' $@; then echo "$@ sources a file or names a path of this machine"; \
 	  rm -f $@; exit 1; fi
 
-$(FINAL_DIR)/jwg.sdc: $(FINAL_DIR)/jwg.func.sdc
+$(FINAL_DIR)/$(LEVEL).sdc: $(FINAL_DIR)/$(LEVEL).func.sdc
 	cp $< $@
 
-$(FINAL_DIR)/jwg.final.gds: $(FINAL_DIR)/jwg.final.def flow/merge_gds.py
-	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/gds.time klayout -zz -rd design=jwg -rd def_file=$< \
+$(FINAL_DIR)/$(LEVEL).final.gds: $(FINAL_DIR)/$(LEVEL).final.def flow/merge_gds.py
+	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/gds.time klayout -zz -rd design=$(LEVEL) -rd def_file=$< \
 	  -rd gds_file=$@ -r flow/merge_gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 	@cat $(BUILD)/logs/gds.time
 
 # insertion delay and skew of the clk tree on the routed layout
-clock-check: $(FINAL_DIR)/jwg.final.def
-	CLOCK_DEF=$(FINAL_DIR)/jwg.final.def CLOCK_SPEF=$(FINAL_DIR)/jwg.slow.spef CLOCK_SDC=$(SDC_FILE) \
+clock-check: $(FINAL_DIR)/$(LEVEL).final.def
+	CLOCK_DEF=$(FINAL_DIR)/$(LEVEL).final.def CLOCK_SPEF=$(FINAL_DIR)/$(LEVEL).slow.spef CLOCK_SDC=$(SDC_FILE) \
 	  $(OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/reports/clock_tree.txt; exit $${PIPESTATUS[0]}
 
 # slew at every pin of the clock trees, at each corner and mode, against the constraints' clock path limit
@@ -143,10 +144,10 @@ CLOCK_SLEW_RUNS := $(foreach corner,slow typ fast,$(foreach mode,func shift,cloc
 .PHONY: clock-slew $(CLOCK_SLEW_RUNS)
 clock-slew: $(CLOCK_SLEW_RUNS)
 
-$(CLOCK_SLEW_RUNS): clock-slew-%: $(FINAL_DIR)/jwg.final.def
+$(CLOCK_SLEW_RUNS): clock-slew-%: $(FINAL_DIR)/$(LEVEL).final.def
 	@mkdir -p $(BUILD)/reports
 	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
-	CLOCK_DEF=$< CLOCK_SPEF=$(FINAL_DIR)/jwg.$$corner.spef CLOCK_SDC=$(SDC_FILE) CLOCK_CORNER=$$corner JWG_MODE=$$mode \
+	CLOCK_DEF=$< CLOCK_SPEF=$(FINAL_DIR)/$(LEVEL).$$corner.spef CLOCK_SDC=$(SDC_FILE) CLOCK_CORNER=$$corner JWG_MODE=$$mode \
 	  CLOCK_SLEW_LIMIT_NS=$(CLOCK_SLEW_LIMIT_NS) $(OPENROAD) scripts/clock_slew.tcl > $(BUILD)/reports/clock_slew_$*.txt 2>&1; \
 	status=$$?; grep -E '^(clock slew|FAIL|pass)' $(BUILD)/reports/clock_slew_$*.txt; exit $$status
 
@@ -154,7 +155,7 @@ $(CLOCK_SLEW_RUNS): clock-slew-%: $(FINAL_DIR)/jwg.final.def
 BUFFER_STAGES := place route final
 
 .PHONY: buffer-classes
-buffer-classes: $(FINAL_DIR)/jwg.final.def
+buffer-classes: $(FINAL_DIR)/$(LEVEL).final.def
 	@mkdir -p $(BUILD)/reports
 	@for stage in $(BUFFER_STAGES); do \
 	  loaded=$$([ $$stage = final ] && echo 1 || echo 0); \

@@ -71,8 +71,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal_width -spacing $topm
 
 # denser straps south of the keep-out, the region farthest from the taps
 set keepout_x [expr {$die_width - sqrt(0.12 * $die_width * $die_height)}]
+set dense_x [expr {$dense_straps_from eq "keepout" ? $keepout_x : $dense_straps_from}]
 set dense_offset [expr {$offset + $topmetal_pitch / 2}]
-while {$core_x0 + $dense_offset - $topmetal_width < $keepout_x} {
+while {$core_x0 + $dense_offset - $topmetal_width < $dense_x} {
   set dense_offset [expr {$dense_offset + $topmetal_pitch}]
 }
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal_width -spacing $topmetal_spacing \

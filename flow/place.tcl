@@ -11,9 +11,71 @@ set_routing_layers -signal Metal2-TopMetal1
 source [file join [file dirname [info script]] buffer_trees.tcl]
 select_tree_nets
 hold_tree_nets 1
-set place_density 0.62
 global_placement -timing_driven -density $place_density
 hold_tree_nets 0
+
+# capture registers at the macro pins
+# the macros' read data arrives late in the cycle, so each register that a macro output drives is moved to the
+# pin, just outside the halo, before the chains are stitched. timing-driven placement may already have put
+# buffers or inverter pairs in between, and these move with the register. the detailed placement below makes
+# them legal.
+proc capture_chain {net} {
+  set cells {}
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+        return [lappend cells $inst]
+      }
+      if {[regexp {^sg13g2_(buf|inv)} $master]} {
+        lappend cells $inst
+        set next [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
+      }
+    }
+    set net $next
+  }
+  return {}
+}
+
+if {$capture_at_pins} {
+  set block [ord::get_db_block]
+  set halo 20.0
+  set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set moved 0
+  set missing 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "MX"} {
+      set y [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
+    } else {
+      set y [expr {[$box yMin] - [ord::microns_to_dbu [expr {$halo + $row_height}]]}]
+    }
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set x [lindex [$iterm getAvgXY] 1]
+      set chain [capture_chain [$iterm getNet]]
+      if {![llength $chain]} {
+        incr missing
+        continue
+      }
+      foreach cell $chain {
+        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+      }
+      incr moved
+    }
+  }
+  puts "capture registers moved to their macro pins: $moved, macro outputs without one: $missing"
+}
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -33,6 +95,9 @@ hold_tree_nets 1
 estimate_parasitics -placement
 repair_design
 build_trees
+if {$place_setup_repair} {
+  repair_timing -setup -setup_margin 0.0
+}
 detailed_placement
 check_placement -verbose
 

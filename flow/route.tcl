@@ -70,7 +70,6 @@ foreach rail {VDD VSS} {
   close $stream
 }
 set decap_cells {sg13g2_decap_8 44.0 sg13g2_decap_4 22.0}
-set decap_target 150000.0
 analyze_power_grid -net VDD -vsrc [file join $results VDD.vsrc]
 insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
 global_connect

@@ -1,4 +1,5 @@
-set design jwg
+set design $::env(FLOW_LEVEL)
+source [file join [file dirname [info script]] levels $design.tcl]
 set results $::env(RESULTS_DIR)
 set reports [file join $results reports]
 file mkdir $reports

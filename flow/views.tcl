@@ -1,4 +1,4 @@
-set design jwg
+set design $::env(FLOW_LEVEL)
 set corner $::env(VIEW_CORNER)
 set view_mode $::env(VIEW_MODE)
 if {$view_mode ni {func shift}} {

@@ -7,6 +7,10 @@ set region_bands {
   "south-east" {44.0 52.0}
 }
 
+# level settings of the flow: number of sources, strips beside the columns, capture placement
+set level $::env(FLOW_LEVEL)
+source [file join [file dirname [info script]] .. flow levels $level.tcl]
+
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -181,6 +185,9 @@ foreach inst $macros {
     fail "macro $name faces its pins to a channel of $channel um, under $min_channel um"
   }
 }
+if {[llength $macros] != 3 * $level_sources + 1} {
+  fail "the layout has [llength $macros] macros, level $level needs [expr {3 * $level_sources + 1}] for $level_sources sources"
+}
 pass "[llength $macros] macros checked for orientation, grid, halo and channel"
 
 # keep-out
@@ -249,9 +256,11 @@ set west_edge 0
 foreach box $west_macros {
   set west_edge [expr {max($west_edge, [$box xMax])}]
 }
-set west_region [rect [$die xMin] [$die yMin] [expr {$west_edge + [dbu $halo]}] [$die yMax]]
-set middle_region [rect [expr {$west_edge + [dbu $halo]}] [$die yMin] [expr {$middle_edge + [dbu $halo]}] [$die yMax]]
-set east_region [rect [expr {$middle_edge + [dbu $halo]}] [$die yMin] [$die xMax] [$die yMax]]
+set west_end [expr {$west_edge + [dbu [expr {$halo + $west_strip}]]}]
+set middle_end [expr {$middle_edge + [dbu [expr {$halo + $middle_strip}]]}]
+set west_region [rect [$die xMin] [$die yMin] $west_end [$die yMax]]
+set middle_region [rect $west_end [$die yMin] $middle_end [$die yMax]]
+set east_region [rect $middle_end [$die yMin] [$die xMax] [$die yMax]]
 
 # utilization
 # taken overall and in each region, on the core area that macros, halos and the keep-out leave
@@ -356,7 +365,7 @@ foreach bterm [$block getBTerms] {
       fail "port $name is not on the east edge between y = [join $dac_band { and }] um"
     }
   } elseif {[regexp {^(apb_|scan_|test_mode$|clk$|rst_n$)} $name]} {
-    if {!$on_south || [$box xMin] < $middle_edge} {
+    if {!$on_south || [$box xMin] < $middle_end} {
       fail "port $name is not on the south edge east of the middle column"
     }
   } else {
@@ -487,6 +496,64 @@ foreach script [glob [file join [file dirname [info script]] .. flow *.tcl]] {
   close $file
 }
 pass "layers checked, Metal1 to TopMetal1 only"
+
+# capture registers
+# every macro output is captured by a register beside its pin. the register is found through the buffers and
+# inverter pairs that repair may have added, and its distance is taken from the pin to the register's centre.
+proc capture_register {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+        set next [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
+      }
+    }
+    set net $next
+  }
+  return "NULL"
+}
+
+set capture_worst 0.0
+set capture_worst_text "none"
+set capture_count 0
+set capture_missing 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set register [capture_register [$iterm getNet]]
+    if {$register eq "NULL"} {
+      incr capture_missing
+      continue
+    }
+    incr capture_count
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set box [$register getBBox]
+    set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+    if {$distance > $capture_worst} {
+      set capture_worst $distance
+      set capture_worst_text "[$register getName] from [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set capture_text [format "farthest capture register %.1f um from its macro pin (%s), %d outputs traced" \
+  $capture_worst $capture_worst_text $capture_count]
+if {$capture_missing} {
+  fail "$capture_missing macro outputs reach no register"
+} elseif {[info exists capture_limit] && $capture_worst > $capture_limit} {
+  fail "$capture_text, over $capture_limit um"
+} else {
+  pass $capture_text
+}
 
 # scan chains
 # repair buffers the chain nets, with buffers, delay cells or inverter pairs, so each link is traced back through
