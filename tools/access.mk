@@ -7,7 +7,7 @@ ACCESS_ARGS ?=
 ACCESS_PERIOD ?= 8.51
 
 # the macros of the sign-off configuration, each with the kit's model as in sign-off
-ACCESS_CONFIG ?= signoff/jwg.toml
+ACCESS_CONFIG ?= signoff/$(LEVEL).toml
 ACCESS_MACROS = $(shell python3 -c 'import sys, tomllib; print(" ".join(m["name"] for m in tomllib.load(open(sys.argv[1], "rb")).get("macro", [])))' $(ACCESS_CONFIG))
 ACCESS_SRAM = $(KIT_REF)/sg13g2_sram/verilog
 ACCESS_CELLS = $(KIT_REF)/sg13g2_stdcell/verilog
@@ -15,7 +15,7 @@ ACCESS_MODELS = $(foreach macro,$(ACCESS_MACROS),$(ACCESS_SRAM)/$(macro).v) \
                 $(ACCESS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(ACCESS_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(ACCESS_CELLS)/sg13g2_udp.v $(ACCESS_CELLS)/sg13g2_stdcell.v
-ACCESS_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACCESS_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_FILE))
 
 .PHONY: macro-access
 
@@ -25,8 +25,8 @@ macro-access:
 	@rm -f $(ACCESS_LOG)
 	@test -n "$(ACCESS_MACROS)" || { echo "macro-access: no macro in $(ACCESS_CONFIG)"; exit 1; }
 	@start=$$(date +%s); \
-	poppy sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(ACCESS_MODELS) $(RTL_FILES) $(ACCESS_BENCH) \
-		$(ACCESS_MONITOR) --top jwg_tb +test=$(ACCESS_TEST) $(ACCESS_ARGS) +period_ns=$(ACCESS_PERIOD) \
+	poppy sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(ACCESS_MODELS) $(RTL_FILES) $(LEVEL_RTL) $(LEVEL_DEFINES) \
+		$(ACCESS_BENCH) $(ACCESS_MONITOR) --top jwg_tb +test=$(ACCESS_TEST) $(ACCESS_ARGS) +period_ns=$(ACCESS_PERIOD) \
 		> $(ACCESS_LOG) 2>&1; \
 	status=$$?; \
 	echo "macro-access: simulator exit $$status after $$(( $$(date +%s) - start )) s, log $(ACCESS_LOG)"; \

@@ -33,8 +33,8 @@ scan-check: $(SCAN_DIR)/cells.v $(SCAN_DIR)/sram_shells.v
 	@test -s $(SCAN_CHAINS) || { echo "scan-check: no chain list $(SCAN_CHAINS)"; exit 1; }
 	@start=$$(date +%s); \
 	timeout $(SCAN_TIMEOUT) poppy sim --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --timescale 1ns/1ps \
-		-v $(SCAN_DIR)/cells.v -v $(SCAN_DIR)/sram_shells.v -v $(SCAN_GATE_MODEL) $(SCAN_NETLIST) $(SCAN_BENCH) \
-		--top jwg_scan_tb +chains=$(SCAN_CHAINS) > $(SCAN_LOG) 2>&1; \
+		-v $(SCAN_DIR)/cells.v -v $(SCAN_DIR)/sram_shells.v -v $(SCAN_GATE_MODEL) $(SCAN_NETLIST) $(LEVEL_DEFINES) \
+		$(SCAN_BENCH) --top jwg_scan_tb +chains=$(SCAN_CHAINS) > $(SCAN_LOG) 2>&1; \
 	status=$$?; \
 	echo "scan-check: simulator exit $$status after $$(( $$(date +%s) - start )) s, log $(SCAN_LOG)"; \
 	grep -h '^SCAN\|^scan:' $(SCAN_LOG); \

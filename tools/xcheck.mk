@@ -20,7 +20,7 @@ xcheck:
 	@rm -f $(XCHECK_LOG)
 	@start=$$(date +%s); \
 	poppy sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(addprefix -v ,$(XCHECK_MODELS)) \
-		-F $(RTL_LIST) $(XCHECK_BENCH) --top jwg_xcheck_tb --seed $(XCHECK_SEED) > $(XCHECK_LOG) 2>&1; \
+		-F $(RTL_LIST) $(LEVEL_RTL) $(LEVEL_DEFINES) $(XCHECK_BENCH) --top jwg_xcheck_tb --seed $(XCHECK_SEED) > $(XCHECK_LOG) 2>&1; \
 	status=$$?; \
 	echo "xcheck: simulator exit $$status after $$(( $$(date +%s) - start )) s, log $(XCHECK_LOG)"; \
 	grep -h '^XCHECK' $(XCHECK_LOG); \
