@@ -26,6 +26,10 @@ LEVEL_PARAMETERS_jwg := NUM_SOURCES=3
 LEVEL_PARAMETERS := $(LEVEL_PARAMETERS_$(LEVEL))
 LEVEL_RTL_jwg4 := rtl/jwg4.sv
 LEVEL_RTL := $(LEVEL_RTL_$(LEVEL))
+DESIGN_FILE_jwg := design.json
+DESIGN_FILE_jwg4 := designs/jwg4.json
+DESIGN_FILE := $(DESIGN_FILE_$(LEVEL))
+LEVEL_DEFINES := -DJWG_TOP=$(LEVEL) -DJWG_SOURCES=$(NUM_SOURCES)
 export FLOW_LEVEL := $(LEVEL)
 
 include tools/tools.mk
@@ -36,7 +40,7 @@ include tools/xcheck.mk
 include tools/scan.mk
 include tools/access.mk
 
-.PHONY: bench early check-floorplan ci signoff clean
+.PHONY: bench early check-floorplan ci ci-bench ci-flow ci-xcheck ci-equiv ci-early ci-floorplan signoff signoff-level clean
 
 bench:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench
@@ -44,23 +48,27 @@ bench:
 clean:
 	rm -rf $(BUILD) build/signoff
 
-# continuous integration
-CI_LOG := $(BUILD)/ci
+# continuous integration, both levels
 CI_STEPS := bench xcheck flow equiv early floorplan
 
 ci:
-	@mkdir -p $(CI_LOG)
-	@rm -f $(CI_LOG)/*.result
-	-@$(MAKE) --no-print-directory ci-bench > $(CI_LOG)/bench.log 2>&1; echo $$? > $(CI_LOG)/bench.result
-	-@$(MAKE) --no-print-directory xcheck > $(CI_LOG)/xcheck.log 2>&1; echo $$? > $(CI_LOG)/xcheck.result
-	-@$(MAKE) --no-print-directory ci-flow > $(CI_LOG)/flow.log 2>&1; echo $$? > $(CI_LOG)/flow.result
-	-@$(MAKE) --no-print-directory equiv > $(CI_LOG)/equiv.log 2>&1; echo $$? > $(CI_LOG)/equiv.result
-	-@$(MAKE) --no-print-directory early > $(CI_LOG)/early.log 2>&1; echo $$? > $(CI_LOG)/early.result
-	-@$(MAKE) --no-print-directory check-floorplan > $(CI_LOG)/floorplan.log 2>&1; echo $$? > $(CI_LOG)/floorplan.result
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-	  if [ "$$(cat $(CI_LOG)/$$step.result)" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; tail -n 25 $(CI_LOG)/$$step.log; fi; \
+	@passed=0; failed=0; \
+	for level in $(LEVELS); do \
+	  mkdir -p build/$$level/ci; \
+	  for step in $(CI_STEPS); do \
+	    log=build/$$level/ci/$$step.log; \
+	    if $(MAKE) --no-print-directory LEVEL=$$level ci-$$step > $$log 2>&1; then \
+	      passed=$$((passed + 1)); echo "ci: $$level $$step passed"; \
+	    else \
+	      failed=$$((failed + 1)); echo "ci: $$level $$step FAILED"; tail -n 25 $$log; \
+	    fi; \
+	  done; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-xcheck: xcheck
+ci-equiv: equiv
+ci-early: early
+ci-floorplan: check-floorplan
 
 ci-bench:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
@@ -70,19 +78,28 @@ ci-flow: place
 early: $(BUILD)/place.def
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def
 
-# layout overview for the README
+# layout overview, the block's for the README and the derivative's beside its documents
 # the layout view holds too many shades for a small PNG, so the picture is reduced to 48 colours
-doc/layout.png: $(BUILD)/final/$(LEVEL).final.def flow/overview.tcl
+DOC_DIR_jwg := doc
+DOC_DIR_jwg4 := doc/jwg4
+DOC_DIR := $(DOC_DIR_$(LEVEL))
+PICTURE_FILE := $(DOC_DIR)/layout.png
+
+.PHONY: picture
+picture: $(PICTURE_FILE)
+
+$(PICTURE_FILE): $(BUILD)/final/$(LEVEL).final.def flow/overview.tcl
 	@mkdir -p $(BUILD)/logs
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/layout_overview.png \
 	  $(PICTURE) -gui flow/overview.tcl > $(BUILD)/logs/readme_picture.log 2>&1
+	@mkdir -p $(@D)
 	magick $(BUILD)/layout_overview.png +dither -colors 48 -strip $@
 
 # per-rail IR map at the power-virus workload, from the latest whole sign-off run
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_ARGS ?=
 ir-map:
-	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir doc/ir --supply 1.2 --limit 1.66
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir $(DOC_DIR)/ir --supply 1.2 --limit 1.66
 
 # whole sign-off from committed files: every stage to GDS and the hand-off views, the sign-off command, then the
 # project's own checks on the same layout
@@ -90,11 +107,17 @@ SIGNOFF_CHECKS = clock-check clock-slew scan-check xcheck ir-map check-floorplan
   check-abstract check-abstract-fault buffer-classes liberty-check liberty-check-fault macro-access
 
 signoff:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(THREADS) signoff-level || status=1; \
+	done; exit $$status
+
+signoff-level:
 	$(MAKE) --no-print-directory final THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/$(LEVEL).toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory -j 6 $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory -j 6 $$check || { echo "signoff: $(LEVEL) $$check failed"; status=1; }; \
 	done; exit $$status
 
 # keep-out, TopMetal2 and outline ratio on the final GDS
@@ -112,7 +135,8 @@ check-abstract: $(FINAL_DIR)/$(LEVEL).lef $(FINAL_DIR)/$(LEVEL).final.def
 # the check must fail on an outline that covers the keep-out and on one that leaves the west part out
 check-abstract-fault: $(FINAL_DIR)/$(LEVEL).lef $(FINAL_DIR)/$(LEVEL).final.def
 	@mkdir -p $(ABSTRACT_FAULTS)
-	awk '/LAYER OVERLAP/ {outline = 1} outline && /RECT/ && ++rect == 2 {$$4 = "2391.000"} /LAYER Metal1/ {outline = 0} {print}' \
+	width=$$(awk '/^DIEAREA/ {printf "%.3f", $$7 / 1000; exit}' $(FINAL_DIR)/$(LEVEL).final.def); \
+	awk -v width=$$width '/LAYER OVERLAP/ {outline = 1} outline && /RECT/ && ++rect == 2 {$$4 = width} /LAYER Metal1/ {outline = 0} {print}' \
 	  $< > $(ABSTRACT_FAULTS)/covers_keepout.lef
 	awk '/LAYER OVERLAP/ {outline = 1} outline && /RECT/ && ++rect == 2 {next} /LAYER Metal1/ {outline = 0} {print}' \
 	  $< > $(ABSTRACT_FAULTS)/west_part_missing.lef

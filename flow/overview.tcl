@@ -31,7 +31,7 @@ foreach inst $macros {
   set name [$inst getName]
   if {[regexp {gen_source\\?\[(\d+)\\?\]\.u_source\.u_(sine|waypoint|delay)_ram\.u_macro$} $name -> source role]} {
     dict set roles $inst "$role $source"
-  } elseif {[regexp {^u_code_mem\.u_code_ram\.u_macro$} $name]} {
+  } elseif {[regexp {^(u_jwg\.)?u_code_mem\.u_code_ram\.u_macro$} $name]} {
     dict set roles $inst "code memory"
   } else {
     error "macro $name has no known role"
@@ -39,8 +39,10 @@ foreach inst $macros {
 }
 
 # regions
-# the boxes follow the floorplan check: the west column ends one halo east of the macros that start in the
-# western quarter, the middle column one halo east of the delay lines, and the south-east takes the rest
+# the boxes follow the floorplan check: the west column ends one halo and the level's strip east of the macros
+# that start in the western quarter, the middle column one halo and its strip east of the delay lines, and the
+# south-east takes the rest
+source [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]
 set halo [ord::microns_to_dbu 20.0]
 set west_edge 0
 set middle_edge 0
@@ -56,6 +58,8 @@ foreach inst $macros {
 if {$west_edge == 0 || $middle_edge <= $west_edge} {
   error "the macros give no west and middle column"
 }
+set west_edge [expr {$west_edge + [ord::microns_to_dbu $west_strip]}]
+set middle_edge [expr {$middle_edge + [ord::microns_to_dbu $middle_strip]}]
 set regions [list \
   west [list [$die xMin] [$die yMin] $west_edge [$die yMax]] \
   middle [list $west_edge [$die yMin] $middle_edge [$die yMax]] \
