@@ -65,6 +65,10 @@
       "tb/jwg_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "JWG_TOP": "jwg",
+      "JWG_SOURCES": "3"
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -38,6 +38,7 @@ top = "jwg_internal_tb"
 files = ["model/jwg_model_pkg.sv", "tb/jwg_tb_pkg.sv", "tb/jwg_tb_if.sv", "tb/jwg_bench_pkg.sv",
          "tests/cases/jwg_internal_tb.sv"]
 plusargs = ["+test=bist_bridge", "+test=clock_gates"]
+defines = { JWG_TOP = "jwg", JWG_SOURCES = "3" }
 
 [[mode]]
 name = "func"

@@ -9,9 +9,6 @@ package jwg_bench_pkg;
 class jwg_bench;
   virtual jwg_tb_if pins;
 
-  // The source count is read from the ID register, since the design is built with its own default.
-  int num_sources = MAX_SOURCES;
-
   // verdict
   string test_name = "workload";
   int errors = 0;
@@ -439,11 +436,11 @@ class jwg_bench;
   // Stops every unit, lets the stop take effect at an epoch and waits for the drain.
   task stop_everything();
     longint e;
-    for (int k = 0; k < num_sources; k++) stop_source(k);
+    for (int k = 0; k < NUM_SOURCES; k++) stop_source(k);
     stop_noise();
     pulse_epoch(e);
     clk_wait(40);
-    for (int k = 0; k < num_sources; k++) check(!model.source_armed(k) && !model.source_running(k),
+    for (int k = 0; k < NUM_SOURCES; k++) check(!model.source_armed(k) && !model.source_running(k),
                                                  $sformatf("model still has source %0d active", k));
   endtask
 
@@ -457,20 +454,19 @@ class jwg_bench;
   task check_status_with_model();
     logic [31:0] status;
     logic [31:0] expected = 32'h0;
-    logic [31:0] mask = 32'h0000_0031;
+    // the model has no BIST, and bits of missing sources read zero
+    logic [31:0] mask = 32'hFFFF_FFF1;
     read_ok(STATUS_ADDR, status);
     expected[STATUS_SAT_GAP] = model.sat_gap();
     expected[STATUS_NOISE_ARMED] = model.noise_armed();
     expected[STATUS_NOISE_RUNNING] = model.noise_running();
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       expected[8 + k] = model.source_armed(k);
       expected[16 + k] = model.source_running(k);
-      mask[8 + k] = 1'b1;
-      mask[16 + k] = 1'b1;
     end
     check((status & mask) == expected,
           $sformatf("STATUS %08h, model expects %08h under mask %08h", status, expected, mask));
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       logic [31:0] source_status;
       read_ok(source_reg(k, SRC_STATUS), source_status);
       check(source_status[1:0] == {model.source_running(k), model.source_armed(k)},
@@ -480,7 +476,7 @@ class jwg_bench;
   endtask
 
   task check_unit_registers();
-    for (int k = 0; k < num_sources; k++)
+    for (int k = 0; k < NUM_SOURCES; k++)
       for (logic [11:0] offset = SRC_MODE; offset <= SRC_WAYPOINT_START; offset += 4)
         read_check_shadow(source_reg(k, offset), 1'b1);
     for (logic [15:0] addr = NOISE_SEED_A_ADDR; addr <= NOISE_COEF_B23_ADDR; addr += 4)
@@ -490,7 +486,7 @@ class jwg_bench;
 
   task check_configuration_cleared();
     logic [31:0] status;
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       read_check(source_reg(k, SRC_STATUS), 32'h0);
       for (logic [11:0] offset = SRC_MODE; offset <= SRC_WAYPOINT_START; offset += 4)
         read_check(source_reg(k, offset), 32'h0, 1'b1);
@@ -622,13 +618,12 @@ class jwg_bench;
     apb_reset(16);
     clk_wait(10);
     read_ok(ID_ADDR, id);
-    num_sources = int'(id[11:8]);
-    check(num_sources >= 3 && num_sources <= MAX_SOURCES && id == id_value(num_sources),
-          $sformatf("ID reads %08h", id));
-    if (num_sources < 3 || num_sources > MAX_SOURCES) num_sources = 3;
+    check(NUM_SOURCES >= 3 && NUM_SOURCES <= MAX_SOURCES, $sformatf("JWG_SOURCES is %0d", NUM_SOURCES));
+    check(id == id_value(NUM_SOURCES),
+          $sformatf("ID reads %08h, expected %08h for %0d sources", id, id_value(NUM_SOURCES), NUM_SOURCES));
 
-    // a model of the right size, brought into step with the design by a reset
-    model = new(num_sources);
+    // model brought into step with the design by a reset
+    model = new(NUM_SOURCES);
     compare_from = cycle + 40;
     core_reset(20);
     clk_wait(10);
@@ -701,22 +696,22 @@ class jwg_bench;
     noise.coef_a = '{12'h050, 12'h120, 12'h300, 12'h400};
     noise.coef_b = '{12'hF00, 12'h080, 12'h200, 12'h1C0};
 
-    for (int k = 0; k < num_sources; k++) if (k != 2) load_sine_table(k);
+    for (int k = 0; k < NUM_SOURCES; k++) if (k != 2) load_sine_table(k);
     load_waypoints(0, 0, '{waypoint(16'h8000, 9'd3, 32'd700), waypoint(16'hC000, 9'd40, 32'd500),
                            waypoint(16'h4000, 9'd511, 32'd900), waypoint(16'hFFFF, 9'd0, 32'd300, 1'b0, 1'b1)});
     load_waypoints(1, 8, '{waypoint(16'hA000, 9'd17, 32'd1200), waypoint(16'h3000, 9'd255, 32'd800, 1'b0, 1'b1)});
     load_waypoints(2, 24, '{waypoint(16'h6000, 9'd2, 32'd1, 1'b1)});
-    if (num_sources > 3)
+    if (NUM_SOURCES > 3)
       load_waypoints(3, 16, '{waypoint(16'hFFFF, 9'd100, 32'd2500), waypoint(16'h7000, 9'd5, 32'd0, 1'b1)});
-    if (num_sources > 4)
+    if (NUM_SOURCES > 4)
       load_waypoints(4, 32, '{waypoint(16'h9000, 9'd60, 32'd3000, 1'b1)});
     load_code_words(1, 0, 16);
-    for (int k = 0; k < num_sources; k++) write_source_config(k, configs[k]);
+    for (int k = 0; k < NUM_SOURCES; k++) write_source_config(k, configs[k]);
     write_noise_config(noise);
     write_ok(SCALE_ADDR, 32'h0C0);
     check_unit_registers();
     arm_noise();
-    for (int k = 0; k < num_sources; k++) arm_source(k);
+    for (int k = 0; k < NUM_SOURCES; k++) arm_source(k);
     clk_wait(100);
     check_status_with_model();
     read_ok(source_reg(1, SRC_STATUS), status);
@@ -730,7 +725,7 @@ class jwg_bench;
     count_on = 1'b1;
     valid_count = 0;
     for (int n = 0; n < 20; n++) begin
-      read_check_shadow(source_reg(random_below(num_sources), 12'(SRC_MODE + 4 * random_below(14))));
+      read_check_shadow(source_reg(random_below(NUM_SOURCES), 12'(SRC_MODE + 4 * random_below(14))));
       read_check_shadow(code_addr(128 + random_below(16)));
     end
     write_ok(SCALE_ADDR, 32'h140);
@@ -769,7 +764,7 @@ class jwg_bench;
     // dwell 1 and a loop back to the start keep the sequencer reading its table in every cycle
     for (int i = 0; i < 16; i++)
       entries.push_back(waypoint(16'hFFFF, 9'((i * 149 + 37) % 512), 32'd1, 1'b0, i == 15));
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       source_config_t c = tone_config(32'h8000_0000);
       c.mode = CHIPS_RANDOM | MODE_CHIRP;
       c.lfsr_seed = 32'h1357_9BDF * (k + 1);
@@ -793,7 +788,7 @@ class jwg_bench;
     noise.coef_b = '{12'h800, 12'h7FF, 12'h800, 12'h7FF};
     write_noise_config(noise);
     arm_noise();
-    for (int k = 0; k < num_sources; k++) arm_source(k);
+    for (int k = 0; k < NUM_SOURCES; k++) arm_source(k);
     epoch_after_arming(e);
     clk_wait(100);
     check_status_with_model();
@@ -834,7 +829,7 @@ class jwg_bench;
           $sformatf("STATUS %08h just after BIST start", status));
 
     // every table access and every arm is refused meanwhile
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       read_expect(sine_addr(k, 7), 1'b1, data);
       write_expect(sine_addr(k, 9), 32'h0000_1111, 1'b1);
       read_expect(waypoint_addr(k, 3, 1'b0), 1'b1, data);
@@ -845,7 +840,7 @@ class jwg_bench;
     write_expect(code_addr(300), 32'h3333_3333, 1'b1);
     write_expect(NOISE_CTRL_ADDR, 32'h1, 1'b1);
     write_expect(CTRL_ADDR, 32'h1, 1'b1);
-    read_check(ID_ADDR, id_value(num_sources));
+    read_check(ID_ADDR, id_value(NUM_SOURCES));
 
     while (finish < 0 && cycle < start + 26000) begin
       clk_wait(400);
@@ -905,7 +900,7 @@ class jwg_bench;
       check(allow_error && result.rdata == 32'h0,
             $sformatf("first access after the reset: PSLVERR with data %08h", result.rdata));
     else
-      check(result.rdata == id_value(num_sources), $sformatf("first access after the reset read %08h", result.rdata));
+      check(result.rdata == id_value(NUM_SOURCES), $sformatf("first access after the reset read %08h", result.rdata));
   endtask
 
   task run_reset_core();
@@ -1095,12 +1090,12 @@ class jwg_bench;
     random_state = 32'h9E37_79B9 ^ 32'(seed);
     sat_gap_one_in = 10;
 
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       write_ok(sine_addr(k, 0), next_random());
       for (int a = 1; a < 256; a++) write_ok(sine_addr(k, a), next_random(), 4'hF, a != 255);
     end
     for (int c = 0; c < 4; c++) load_code_words(c, 0, 16);
-    for (int k = 0; k < num_sources; k++)
+    for (int k = 0; k < NUM_SOURCES; k++)
       for (int i = 0; i < 16; i++) begin
         write_ok(waypoint_addr(k, i, 1'b0), next_random(), 4'hF, 1'b1);
         write_ok(waypoint_addr(k, i, 1'b1), next_random() % 64, 4'hF, i != 15);
@@ -1109,7 +1104,7 @@ class jwg_bench;
     // random transfers of every kind while the units are idle
     for (int n = 0; n < 300; n++) begin
       int kind = random_below(8);
-      int k = random_below(num_sources);
+      int k = random_below(NUM_SOURCES);
       logic [3:0] strb = 4'(next_random());
       logic [15:0] addr;
       case (kind)
@@ -1124,7 +1119,7 @@ class jwg_bench;
         3: write_ok(16'(NOISE_SEED_A_ADDR + 4 * random_below(6)), next_random(), strb);
         4: write_ok(SCALE_ADDR, next_random(), strb);
         5: write_ok(code_addr(128 * random_below(4) + random_below(16)), next_random(), strb);
-        6: write_expect(source_base(num_sources) | 16'(4 * random_below(1024)), next_random(), 1'b1, strb);
+        6: write_expect(source_base(NUM_SOURCES) | 16'(4 * random_below(1024)), next_random(), 1'b1, strb);
         default: begin
           addr = (next_random() & 1) ? source_reg(k, 12'(SRC_MODE + 4 * random_below(14)))
                                      : waypoint_addr(k, random_below(16), next_random() & 1);
@@ -1136,7 +1131,7 @@ class jwg_bench;
     check_unit_registers();
 
     // keep the start inside what was written
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       write_ok(source_reg(k, SRC_WAYPOINT_START), random_below(16));
       write_ok(source_reg(k, SRC_CODE_START), random_below(200));
       write_ok(waypoint_addr(k, 15, 1'b0), shadow_value(waypoint_addr(k, 15, 1'b0)) | 32'h0400_0000);
@@ -1144,11 +1139,11 @@ class jwg_bench;
 
     // random units run, then a random stop and epoch
     if (next_random() & 1) arm_noise();
-    for (int k = 0; k < num_sources; k++) if (random_below(4) != 0) arm_source(k);
+    for (int k = 0; k < NUM_SOURCES; k++) if (random_below(4) != 0) arm_source(k);
     epoch_after_arming(e);
     clk_wait(300 + random_below(500));
     check_status_with_model();
-    stop_source(random_below(num_sources));
+    stop_source(random_below(NUM_SOURCES));
     pulse_epoch(e);
     clk_wait(200 + random_below(800));
 
@@ -1166,7 +1161,7 @@ class jwg_bench;
     clk_wait(5);
     check_configuration_cleared();
     for (int n = 0; n < 16; n++) begin
-      int k = random_below(num_sources);
+      int k = random_below(NUM_SOURCES);
       read_check_shadow(sine_addr(k, random_below(256)));
       read_check_shadow(waypoint_addr(k, random_below(16), next_random() & 1));
     end
@@ -1185,7 +1180,7 @@ class jwg_bench;
   task run_reset_sweep();
     apb_result_t result;
     logic [31:0] data;
-    int last = num_sources - 1;
+    int last = NUM_SOURCES - 1;
     logic [15:0] read_addr = sine_addr(last, 5);
     sat_gap_one_in = 20;
     write_ok(read_addr, 32'h7654_3210);
@@ -1273,7 +1268,7 @@ class jwg_bench;
     longint e;
     logic [11:0] scales[$] = '{12'h0FF, 12'h1B7, 12'h0AB, 12'h2DD, 12'h155, 12'h7FF, 12'h0E9};
     sat_mode = SAT_ZERO;
-    for (int k = 0; k < num_sources; k++) load_sine_table(k);
+    for (int k = 0; k < NUM_SOURCES; k++) load_sine_table(k);
 
     // an idle armed source starts at the epoch, seen against the reference
     run_reference_source("tone start", 0, tone_config(32'h0000_0000), 64, e);
@@ -1312,7 +1307,7 @@ class jwg_bench;
     stop_everything();
 
     // chip rates below the top rate and above it (clamped), on every source
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       c = tone_config(32'h0200_0000, 32'h1000_0000);
       c.mode = CHIPS_RANDOM;
       c.lfsr_seed = 32'hB5AD_4ECE + k;
@@ -1389,11 +1384,11 @@ class jwg_bench;
     c = tone_config(32'h0);
     c.mode = MODE_NOISE;
     c.waypoint_start = 32'd60;
-    load_waypoints(num_sources - 1, 60, '{waypoint(16'hFFFF, 9'd0, 32'd1, 1'b1)});
-    write_source_config(num_sources - 1, c);
+    load_waypoints(NUM_SOURCES - 1, 60, '{waypoint(16'hFFFF, 9'd0, 32'd1, 1'b1)});
+    write_source_config(NUM_SOURCES - 1, c);
     for (int round = 0; round < 2; round++) begin
       arm_noise();
-      arm_source(num_sources - 1);
+      arm_source(NUM_SOURCES - 1);
       epoch_after_arming(e);
       start_capture();
       clk_wait(1200);
@@ -1413,7 +1408,7 @@ class jwg_bench;
 
     // every source on a satellite of mixed amplitude, under scales with several bits set
     sat_mode = SAT_MIXED;
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       c = tone_config(32'h0131_0000 * (k + 3), 32'h2000_0000 * k);
       c.mode = CHIPS_RANDOM;
       c.lfsr_seed = 32'h0F1E_2D3C + k;
@@ -1449,14 +1444,14 @@ class jwg_bench;
     longint e;
     longint e_stop;
     sat_mode = SAT_ZERO;
-    for (int k = 0; k < num_sources; k++) load_sine_table(k);
+    for (int k = 0; k < NUM_SOURCES; k++) load_sine_table(k);
     load_waypoints(1, 0, '{waypoint(16'h3000, 9'd2, 32'd1, 1'b1)});
     load_waypoints(2, 0, '{waypoint(16'h2800, 9'd9, 32'd5, 1'b1)});
 
     // unmapped addresses, sources beyond the last among them, and read-only registers
-    unmapped.push_back(source_base(num_sources));
-    unmapped.push_back(source_base(num_sources) | 16'h0404);
-    unmapped.push_back(source_base(num_sources) | 16'h0808);
+    unmapped.push_back(source_base(NUM_SOURCES));
+    unmapped.push_back(source_base(NUM_SOURCES) | 16'h0404);
+    unmapped.push_back(source_base(NUM_SOURCES) | 16'h0808);
     foreach (unmapped[n]) begin
       read_expect(unmapped[n], 1'b1, data);
       write_expect(unmapped[n], 32'hFFFF_FFFF, 1'b1);
@@ -1464,7 +1459,7 @@ class jwg_bench;
     write_expect(ID_ADDR, 32'h0, 1'b1);
     write_expect(BIST_FAIL_ADDR, 32'hFFFF_FFFF, 1'b1);
     write_expect(source_reg(0, SRC_STATUS), 32'hF, 1'b1);
-    read_check(ID_ADDR, id_value(num_sources));
+    read_check(ID_ADDR, id_value(NUM_SOURCES));
     read_check(CTRL_ADDR, 32'h0);
 
     // read back with strobes and ignored low address bits
@@ -1477,7 +1472,7 @@ class jwg_bench;
 
     // every configuration register of every unit, written whole and by strobes, then read back
     for (int pass = 0; pass < 2; pass++) begin
-      for (int k = 0; k < num_sources; k++)
+      for (int k = 0; k < NUM_SOURCES; k++)
         for (logic [11:0] offset = SRC_MODE; offset <= SRC_WAYPOINT_START; offset += 4)
           write_ok(source_reg(k, offset), pattern_word(64'h100 * (k + 1) + offset + pass),
                    pass ? 4'(offset >> 2) : 4'hF, 1'b1);
@@ -1486,7 +1481,7 @@ class jwg_bench;
       write_ok(SCALE_ADDR, pattern_word(pass), pass ? 4'b0010 : 4'hF);
       check_unit_registers();
     end
-    for (int k = 0; k < num_sources; k++) write_source_config(k, '{default: 32'h0});
+    for (int k = 0; k < NUM_SOURCES; k++) write_source_config(k, '{default: 32'h0});
     write_noise_config('{default: '0});
     write_ok(SCALE_ADDR, 32'(UNITY_SCALE));
     check_unit_registers();
@@ -1547,14 +1542,14 @@ class jwg_bench;
 
     // dwell 1 keeps the waypoint table busy, so a read there ends in PSLVERR after its wait
     c.waypoint_start = 32'd100;
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       if (k != 0) load_waypoints(k, 100, '{waypoint(16'h1234, 9'd5, 32'd1), waypoint(16'h4321, 9'd6, 32'd1, 1'b0, 1'b1)});
       write_source_config(k, c);
       arm_source(k);
     end
     epoch_after_arming(e);
     clk_wait(30);
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       read_expect(waypoint_addr(k, 100, 1'b0), 1'b1, data);
       read_expect(waypoint_addr(k, 101, 1'b1), 1'b1, data);
       read_expect(waypoint_addr(k, 200, 1'b0), 1'b1, data);
@@ -1563,7 +1558,7 @@ class jwg_bench;
 
     // with dwells of 2 or more the sequencer leaves free cycles, so every read returns its word
     c.waypoint_start = 32'd110;
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       load_waypoints(k, 110, '{waypoint(16'h1111 * (k + 1), 9'd3, 32'd2), waypoint(16'h2222, 9'd4, 32'd3),
                                waypoint(16'h0FF0, 9'd1, 32'd2), waypoint(16'h5A5A, 9'd7, 32'd2, 1'b0, 1'b1)});
       for (int i = 120; i < 128; i++) begin
@@ -1576,7 +1571,7 @@ class jwg_bench;
     epoch_after_arming(e);
     clk_wait(30);
     for (int round = 0; round < 2; round++)
-      for (int k = 0; k < num_sources; k++) begin
+      for (int k = 0; k < NUM_SOURCES; k++) begin
         for (int i = 110; i < 114; i++) begin
           read_check_shadow(waypoint_addr(k, i, 1'b0));
           read_check_shadow(waypoint_addr(k, i, 1'b1), 1'b1);
@@ -1632,7 +1627,7 @@ class jwg_bench;
     clk_wait(40);
 
     // chirp steps where the exact sum passes the stop value, on every source
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       chirp = tone_config(32'h7FFF_F000);
       chirp.mode = MODE_CHIRP;
       chirp.chirp_rate = 32'h0000_0800;
@@ -1670,7 +1665,7 @@ class jwg_bench;
     longint e;
     longint target;
     logic [31:0] data;
-    for (int k = 0; k < num_sources; k++) arm_source(k);
+    for (int k = 0; k < NUM_SOURCES; k++) arm_source(k);
     clk_wait(100 + 7 * round);
     target = cycle + 30;
     sat_origin = target;
@@ -1695,7 +1690,7 @@ class jwg_bench;
     logic [32:0] second[$];
     int starts[MAX_SOURCES] = '{0, 31, 4000, 2000, 1000};
     int codes[MAX_SOURCES] = '{0, 1, 2, 0, 1};
-    for (int k = 0; k < num_sources; k++) begin
+    for (int k = 0; k < NUM_SOURCES; k++) begin
       source_config_t c = tone_config(32'h0111_1111 * (k + 1), 32'h4000_0000 * k);
       c.mode = CHIPS_MEMORY | (32'(codes[k]) << 4);
       c.chip_rate = k[0] ? 32'hFFFF_FFFF : TOP_CHIP_RATE;
@@ -1732,7 +1727,8 @@ class jwg_bench;
     longint e_stop;
     logic [31:0] status;
     longint start;
-    for (int k = 0; k < num_sources - 1; k++) begin
+
+    for (int k = 0; k < NUM_SOURCES - 1; k++) begin
       source_config_t c = tone_config(32'h0);
       c.phase_start = 32'h1000_0000 * k;
       load_sine_table(k);
@@ -1742,8 +1738,8 @@ class jwg_bench;
     begin
       source_config_t c = tone_config(32'h0);
       c.mode = MODE_NOISE;
-      load_waypoints(num_sources - 1, 0, '{waypoint(16'hFFFF, 9'd4, 32'd1, 1'b1)});
-      write_source_config(num_sources - 1, c);
+      load_waypoints(NUM_SOURCES - 1, 0, '{waypoint(16'hFFFF, 9'd4, 32'd1, 1'b1)});
+      write_source_config(NUM_SOURCES - 1, c);
     end
     noise.seed_a = 32'h1111_2222;
     noise.seed_b = 32'h3333_4444;
@@ -1751,7 +1747,7 @@ class jwg_bench;
     noise.coef_b = '{12'h400, 12'h400, 12'h400, 12'h400};
     write_noise_config(noise);
     arm_noise();
-    for (int k = 0; k < num_sources; k++) arm_source(k);
+    for (int k = 0; k < NUM_SOURCES; k++) arm_source(k);
     epoch_after_arming(e);
     clk_wait(1000);
     write_expect(CTRL_ADDR, 32'h1, 1'b1);
@@ -1763,7 +1759,7 @@ class jwg_bench;
     check_status_with_model();
 
     // the rest stop, and the output carries the satellite alone from the first sample after the drain
-    for (int k = 1; k < num_sources; k++) stop_source(k);
+    for (int k = 1; k < NUM_SOURCES; k++) stop_source(k);
     stop_noise();
     clk_wait(30);
     write_expect(CTRL_ADDR, 32'h1, 1'b1);
@@ -1804,7 +1800,9 @@ class jwg_bench;
   task run();
     void'($value$plusargs("test=%s", test_name));
     start_up();
-    run_test();
+
+    // A design of another size would only bury the ID failure under mismatches.
+    if (errors == 0) run_test();
     clk_wait(30);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
@@ -1813,7 +1811,7 @@ class jwg_bench;
 
   function new(virtual jwg_tb_if pins);
     this.pins = pins;
-    model = new(MAX_SOURCES);
+    model = new(NUM_SOURCES);
   endfunction
 
 endclass

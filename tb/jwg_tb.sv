@@ -7,7 +7,7 @@ module jwg_tb;
   logic [16:0] scan_out;
   jwg_bench bench;
 
-  jwg dut (
+  `JWG_TOP dut (
     .clk(pins.clk),
     .rst_n(pins.rst_n),
     .sat_tvalid(pins.sat_tvalid),

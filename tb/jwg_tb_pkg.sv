@@ -35,6 +35,8 @@ package jwg_tb_pkg;
   localparam logic [11:0] SRC_SINE           = 12'h400;
   localparam logic [11:0] SRC_WAYPOINT       = 12'h800;
 
+  // The build names the level under test and its source count, and the bench holds the design to it.
+  localparam int NUM_SOURCES = `JWG_SOURCES;
   localparam int MAX_SOURCES = 5;
   localparam logic [31:0] TOP_CHIP_RATE = 32'h1649_D0AD;
   localparam logic [11:0] UNITY_SCALE = 12'h100;

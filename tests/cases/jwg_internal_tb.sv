@@ -4,11 +4,9 @@ package jwg_internal_pkg;
   import jwg_tb_pkg::*;
   import jwg_bench_pkg::*;
 
-  // the monitors below know the default of three sources
-  localparam int SOURCES = 3;
-  localparam int NOISE_UNIT = SOURCES;
-  localparam int BIST_UNIT = SOURCES + 1;
-  localparam int UNITS = SOURCES + 2;
+  localparam int NOISE_UNIT = NUM_SOURCES;
+  localparam int BIST_UNIT = NUM_SOURCES + 1;
+  localparam int UNITS = NUM_SOURCES + 2;
 
   // bridged bits of the code memory
   localparam int BRIDGE_WORD = 300;
@@ -45,7 +43,7 @@ package jwg_internal_pkg;
   endfunction
 
   function automatic int gate_unit(string path);
-    for (int k = 0; k < SOURCES; k++)
+    for (int k = 0; k < NUM_SOURCES; k++)
       if (contains(path, $sformatf("gen_source[%0d].u_source.u_clock_gate.u_cell", k))) return k;
     if (contains(path, "u_noise.u_clock_gate.u_cell")) return NOISE_UNIT;
     if (contains(path, "u_bist.u_clock_gate.u_cell")) return BIST_UNIT;
@@ -72,7 +70,7 @@ class jwg_internal_bench extends jwg_bench;
   endfunction
 
   function string unit_name(int u);
-    if (u < SOURCES) return $sformatf("source %0d", u);
+    if (u < NUM_SOURCES) return $sformatf("source %0d", u);
     return (u == NOISE_UNIT) ? "noise unit" : "BIST sequencer";
   endfunction
 
@@ -85,7 +83,7 @@ class jwg_internal_bench extends jwg_bench;
   function void access_units(logic [15:0] addr, ref bit units[UNITS]);
     logic [15:0] word = {addr[15:2], 2'b00};
     foreach (units[u]) units[u] = 1'b0;
-    for (int k = 0; k < SOURCES; k++) if (addr[15:12] == 4'(k + 1)) units[k] = 1'b1;
+    for (int k = 0; k < NUM_SOURCES; k++) if (addr[15:12] == 4'(k + 1)) units[k] = 1'b1;
     if (word >= NOISE_CTRL_ADDR && word <= NOISE_COEF_B23_ADDR) units[NOISE_UNIT] = 1'b1;
     if (word == CTRL_ADDR || word == STATUS_ADDR || word == BIST_FAIL_ADDR) units[BIST_UNIT] = 1'b1;
   endfunction
@@ -106,13 +104,13 @@ class jwg_internal_bench extends jwg_bench;
   endfunction
 
   function bit unit_running(int u);
-    if (u < SOURCES) return model.source_running(u);
+    if (u < NUM_SOURCES) return model.source_running(u);
     if (u == NOISE_UNIT) return model.noise_running();
     return bist_window;
   endfunction
 
   function bit unit_busy(int u);
-    if (u < SOURCES) return model.source_armed(u) || model.source_running(u) || bist_window;
+    if (u < NUM_SOURCES) return model.source_armed(u) || model.source_running(u) || bist_window;
     if (u == NOISE_UNIT) return model.noise_armed() || model.noise_running();
     return bist_window;
   endfunction
@@ -171,7 +169,7 @@ class jwg_internal_bench extends jwg_bench;
     bridge_on = 1'b0;
     check(status[STATUS_BIST_DONE] && status[STATUS_BIST_FAIL],
           $sformatf("STATUS %08h after BIST with a bridged code memory word", status));
-    read_check(BIST_FAIL_ADDR, 32'h1 << (3 * num_sources));
+    read_check(BIST_FAIL_ADDR, 32'h1 << (3 * NUM_SOURCES));
     check(checker_writes > 0, "BIST wrote no checkerboard into the code memory");
     check(solid_misreads == 0, $sformatf("%0d reads of the solid background saw the bridge", solid_misreads));
     check(checker_misreads > 0, "no read of the checkerboard saw the bridge");
@@ -213,7 +211,7 @@ class jwg_internal_bench extends jwg_bench;
     epoch_after_arming(e);
     wait_and_check(300);
 
-    // source 2 on the noise unit joins, source 1 stays idle
+    // source 2 on the noise unit joins with any sources beyond it, source 1 stays idle
     noise.seed_a = 32'h1357_2468;
     noise.seed_b = 32'hFEED_0001;
     noise.coef_a = '{12'h100, 12'h200, 12'h300, 12'h400};
@@ -222,6 +220,10 @@ class jwg_internal_bench extends jwg_bench;
     c = tone_config(32'h0);
     c.mode = MODE_NOISE;
     run_source(2, c, 20);
+    for (int k = 3; k < NUM_SOURCES; k++) begin
+      load_sine_table(k);
+      run_source(k, tone_config(32'h0310_0000 * k), 40 + k);
+    end
     arm_noise();
     epoch_after_arming(e);
     wait_and_check(300);
@@ -245,8 +247,8 @@ class jwg_internal_bench extends jwg_bench;
     stop_source(1);
     wait_and_check(200);
 
-    // the noise unit and source 2 stop at one epoch
-    stop_source(2);
+    // the noise unit and source 2 stop at one epoch, with any sources beyond it
+    for (int k = 2; k < NUM_SOURCES; k++) stop_source(k);
     stop_noise();
     clk_wait(30);
     pulse_epoch(e);
@@ -292,7 +294,6 @@ class jwg_internal_bench extends jwg_bench;
   endtask
 
   virtual task run_test();
-    check(num_sources == SOURCES, $sformatf("the internal checks need %0d sources, the design has %0d", SOURCES, num_sources));
     for (int u = 0; u < UNITS; u++) check(gate_cells[u] != "", $sformatf("no clock gate found for the %s", unit_name(u)));
     check(stray_gate_cells == 0, $sformatf("%0d clock gates not matched to one unit", stray_gate_cells));
     case (test_name)
@@ -313,7 +314,7 @@ module jwg_internal_tb;
   logic [16:0] scan_out;
   jwg_internal_bench bench;
 
-  jwg dut (
+  `JWG_TOP dut (
     .clk(pins.clk),
     .rst_n(pins.rst_n),
     .sat_tvalid(pins.sat_tvalid),
