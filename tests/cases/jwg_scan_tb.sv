@@ -34,7 +34,7 @@ module jwg_scan_tb;
   logic        apb_pready;
   logic        apb_pslverr;
 
-  jwg dut (.*);
+  `JWG_TOP dut (.*);
 
   // chain list
   int  chain_length [CHAINS];

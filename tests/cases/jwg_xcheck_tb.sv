@@ -8,7 +8,9 @@ module jwg_xcheck_tb;
   localparam int CORE_RESET_EDGES = 3;
   localparam int APB_TIMEOUT = 400;
   localparam int SAT_CYCLES = 400;
-  localparam logic [31:0] EXPECTED_ID = 32'h4A57_0301;
+  localparam int SOURCES = `JWG_SOURCES;
+  localparam logic [31:0] EXPECTED_ID = 32'h4A57_0001 | 32'(SOURCES << 8);
+  localparam logic [15:0] MISSING_SOURCE = 16'(16'h1000 * (SOURCES + 1));
 
   // the resets start unknown, as at power-up, so their assertion is an edge from x
   logic        clk = 1'b0;
@@ -38,7 +40,7 @@ module jwg_xcheck_tb;
   logic [16:0] scan_in = '0;
   logic [16:0] scan_out;
 
-  jwg dut (.*);
+  `JWG_TOP dut (.*);
 
   // clocks
   // the apb clock starts off the clk grid, so no edges of the two ever coincide
@@ -190,8 +192,8 @@ module jwg_xcheck_tb;
         apb_expect(1'b0, 16'h0010, '0, 1'b0, rdata);
         if (rdata !== 32'h0000_0080) fail($sformatf("SCALE read %h after writing 00000080", rdata));
 
-        // source 3 is missing with three sources
-        apb_expect(1'b0, 16'h4000, '0, 1'b1, rdata);
+        // the window after the last source
+        apb_expect(1'b0, MISSING_SOURCE, '0, 1'b1, rdata);
         if (rdata !== 32'd0) fail($sformatf("refused read returned %h", rdata));
 
         apb_expect(1'b0, 16'h0000, '0, 1'b0, rdata);
