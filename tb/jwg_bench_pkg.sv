@@ -1728,6 +1728,32 @@ class jwg_bench;
     logic [31:0] status;
     longint start;
 
+    // every source on the noise unit, which stops alone while they run on
+    noise.seed_a = 32'h2468_ACE0;
+    noise.seed_b = 32'h1357_9BDF;
+    noise.coef_a = '{12'h3FF, 12'h200, 12'h100, 12'h080};
+    noise.coef_b = '{12'h080, 12'h100, 12'h200, 12'h3FF};
+    write_noise_config(noise);
+    for (int k = 0; k < NUM_SOURCES; k++) begin
+      source_config_t c = tone_config(32'h0);
+      c.mode = MODE_NOISE;
+      c.waypoint_start = 32'd100;
+      load_waypoints(k, 100, '{waypoint(16'h8000, 9'(2 * k), 32'd1, 1'b1)});
+      write_source_config(k, c);
+    end
+    arm_noise();
+    for (int k = 0; k < NUM_SOURCES; k++) arm_source(k);
+    epoch_after_arming(e);
+    clk_wait(200);
+    stop_noise();
+    clk_wait(30);
+    pulse_epoch(e);
+    sat_check_from = e + 64;
+    wait_until_cycle(e + 300);
+    sat_check_from = -1;
+    check_status_with_model();
+    stop_everything();
+
     for (int k = 0; k < NUM_SOURCES - 1; k++) begin
       source_config_t c = tone_config(32'h0);
       c.phase_start = 32'h1000_0000 * k;
