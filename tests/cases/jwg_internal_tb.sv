@@ -12,6 +12,11 @@ package jwg_internal_pkg;
   localparam int BRIDGE_WORD = 300;
   localparam int BRIDGE_BIT = 4;
 
+  // stuck-at-0 cell in every macro
+  localparam int STUCK_WORD = 77;
+  localparam int STUCK_BIT = 9;
+  localparam int MACROS = 3 * NUM_SOURCES + 1;
+
   // The gate enable is registered and then passes the gate's latch, so the gated clock may run
   // up to two edges past the end of the condition that enabled it.
   localparam int GATE_SETTLE = 2;
@@ -32,6 +37,8 @@ package jwg_internal_pkg;
 
   bit bridge_on = 1'b0;
   int bridge_cells = 0;
+  bit stuck_on = 1'b0;
+  int stuck_cells = 0;
   int checker_writes = 0;
   int solid_misreads = 0;
   int checker_misreads = 0;
@@ -175,6 +182,17 @@ class jwg_internal_bench extends jwg_bench;
     check(checker_misreads > 0, "no read of the checkerboard saw the bridge");
     $display("bridge: %0d checkerboard writes to the code memory, word %0d read wrong %0d times in the solid passes and %0d in the checkerboard passes",
              checker_writes, BRIDGE_WORD, solid_misreads, checker_misreads);
+
+    // a stuck cell in every macro must set every fail bit
+    check(stuck_cells == MACROS,
+          $sformatf("%0d macros found for the stuck cell, %0d expected", stuck_cells, MACROS));
+    stuck_on = 1'b1;
+    write_ok(CTRL_ADDR, 32'h1);
+    wait_bist("BIST with a stuck cell in every macro", status);
+    stuck_on = 1'b0;
+    check(status[STATUS_BIST_DONE] && status[STATUS_BIST_FAIL],
+          $sformatf("STATUS %08h after BIST with a stuck cell in every macro", status));
+    read_check(BIST_FAIL_ADDR, 32'((64'h1 << MACROS) - 1));
     forget_tables();
   endtask
 
@@ -479,7 +497,39 @@ module jwg_code_bridge (
 
 endmodule
 
+// One bit of one word of the PDK's model reads 0 whenever the run sets stuck_on. It is cleared in
+// every low phase of the macro clock, after the write of the edge before and ahead of the next read.
+module jwg_stuck_cell (
+  input logic clock
+);
+  import jwg_internal_pkg::*;
+
+  initial stuck_cells++;
+
+  always @(negedge clock)
+    if (stuck_on) i_SRAM_1P_behavioral_bm_bist.memory[STUCK_WORD][STUCK_BIT] <= 1'b0;
+
+endmodule
+
+// the same in a two-port macro, whose model names its array otherwise
+module jwg_stuck_cell_two_port (
+  input logic clock
+);
+  import jwg_internal_pkg::*;
+
+  initial stuck_cells++;
+
+  always @(negedge clock)
+    if (stuck_on) i_SRAM_2P_behavioral_bm_bist.mem_arr[STUCK_WORD][STUCK_BIT] <= 1'b0;
+
+endmodule
+
 bind sg13g2_slgcp_1 jwg_gate_monitor u_gate_monitor (.gated_clock(GCLK));
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist jwg_stuck_cell u_stuck (.clock(A_CLK));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist jwg_stuck_cell u_stuck (.clock(A_CLK));
+bind RM_IHPSG13_1P_512x32_c2_bm_bist jwg_stuck_cell u_stuck (.clock(A_CLK));
+bind RM_IHPSG13_2P_512x32_c2_bm_bist jwg_stuck_cell_two_port u_stuck (.clock(A_CLK));
 
 bind RM_IHPSG13_1P_512x32_c2_bm_bist jwg_code_bridge u_bridge (
   .clock(A_CLK), .memory_enable(A_MEN), .write_enable(A_WEN), .read_enable(A_REN), .address(A_ADDR),
