@@ -7,6 +7,10 @@ sources and hands the sum to the DAC as a second stream. Software configures it 
 clock, and an epoch pulse shared by every chip of the test system starts and stops the sources
 together.
 
+The block ``jwg`` is built with three sources. The level ``jwg4`` has the same ports and holds the
+same design with ``NUM_SOURCES`` = 4 (instance ``u_jwg``). Where a value depends on the number of
+sources, it is given for both.
+
 Cycle n is the interval after rising clk edge n. A value on a pin in cycle n is sampled at edge n+1.
 A transfer completes at the apb_pclk edge at which ``apb_psel``, ``apb_penable`` and ``apb_pready``
 are all sampled high.
@@ -270,9 +274,10 @@ Register map
    * - 0x1000 * (k+1) + 0x800 to 0xFFF
      - waypoint table of source k, entry i at 0x800 + 8i (low word) and 0x804 + 8i (high word)
 
-At ``NUM_SOURCES`` = 3 the sources occupy 0x1000, 0x2000 and 0x3000. Every address from 0x4000 up,
-and every address from 0x0030 to 0x07FF, completes with PSLVERR. Inside a source window the
-addresses 0x040 to 0x3FF are unmapped as well.
+At three sources the sources occupy 0x1000, 0x2000 and 0x3000, and every address from 0x4000 up
+completes with PSLVERR. At four sources source 3 occupies 0x4000, and the unmapped range starts at
+0x5000. Every address from 0x0030 to 0x07FF completes with PSLVERR as well, and so do the addresses
+0x040 to 0x3FF inside a source window.
 
 Global registers
 ----------------
@@ -289,7 +294,7 @@ Global registers
    * - 0x000
      - ID
      - RO
-     - 0x4A57_0301
+     - 0x4A57_0301, 0x4A57_0401 at four sources
      - [11:8] ``NUM_SOURCES``, the rest fixed
    * - 0x004
      - CTRL
@@ -348,24 +353,30 @@ Global registers
      - [11:0] h2, [27:16] h3 of stream B
 
 Macro i of BIST_FAIL is the sine table of source k for i = 3k, its waypoint table for 3k+1 and its
-delay line for 3k+2. The code memory is macro 3 * ``NUM_SOURCES``. At three sources the ten bits are:
+delay line for 3k+2. The code memory is macro 3 * ``NUM_SOURCES``.
 
-.. list-table:: BIST_FAIL bits at three sources
+.. list-table:: BIST_FAIL bits
    :header-rows: 1
-   :widths: 15 85
+   :widths: 30 35 35
 
-   * - Bit
-     - Macro
-   * - 0, 3, 6
-     - sine table of source 0, 1, 2
-   * - 1, 4, 7
-     - waypoint table of source 0, 1, 2
-   * - 2, 5, 8
-     - delay line of source 0, 1, 2
-   * - 9
-     - code memory
-   * - 31:10
-     - read as zero
+   * - Macro
+     - Three sources
+     - Four sources
+   * - sine table of source 0, 1, 2, 3
+     - 0, 3, 6
+     - 0, 3, 6, 9
+   * - waypoint table of source 0, 1, 2, 3
+     - 1, 4, 7
+     - 1, 4, 7, 10
+   * - delay line of source 0, 1, 2, 3
+     - 2, 5, 8
+     - 2, 5, 8, 11
+   * - code memory
+     - 9
+     - 12
+   * - read as zero
+     - 31:10
+     - 31:13
 
 A write to STATUS completes with OKAY. It clears SAT_GAP when bit 0 is written 1 under
 ``apb_pstrb[0]`` and leaves every other bit alone. A CTRL write with bit 0 clear has no effect and
@@ -398,10 +409,10 @@ completes with OKAY. SCALE reads return the pending value.
      - the noise unit runs
    * - 8+k
      - ARMED
-     - source k is armed (bits 8 to 10 at three sources)
+     - source k is armed (bits 8 to 10 at three sources, 8 to 11 at four)
    * - 16+k
      - RUNNING
-     - source k runs (bits 16 to 18 at three sources)
+     - source k runs (bits 16 to 18 at three sources, 16 to 19 at four)
 
 Source registers
 ----------------
