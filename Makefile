@@ -99,7 +99,8 @@ $(PICTURE_FILE): $(BUILD)/final/$(LEVEL).final.def flow/overview.tcl
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_ARGS ?=
 ir-map:
-	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir $(DOC_DIR)/ir --supply 1.2 --limit 1.66
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir $(DOC_DIR)/ir --supply 1.2 --limit 1.66 \
+	  --layout $(FINAL_DIR)/$(LEVEL).final.def
 
 # whole sign-off from committed files: every stage to GDS and the hand-off views, the sign-off command, then the
 # project's own checks on the same layout

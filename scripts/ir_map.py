@@ -29,6 +29,55 @@ def read_rail(path, supply, kind):
     return points
 
 
+def read_taps(path):
+    """Supply pins of the layout, in um, by net."""
+    taps = {net: [] for net in RAILS}
+    scale = None
+    net = None
+    box = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                scale = float(words[3])
+            elif words[:1] == ["-"] and len(words) > 1:
+                net = words[1] if words[1] in RAILS and "SPECIAL" in words else None
+            elif net and words[:2] == ["+", "LAYER"]:
+                box = [float(words[i]) for i in (4, 5, 8, 9)]
+            elif net and box and words[:2] == ["+", "FIXED"]:
+                x, y = float(words[3]), float(words[4])
+                taps[net].append(tuple(value / scale for value in (x + box[0], y + box[1], x + box[2], y + box[3])))
+                box = None
+            elif words[:2] == ["END", "PINS"]:
+                break
+    if scale is None or not all(taps.values()):
+        raise ValueError(f"{path} gives no units or no supply pins")
+    return taps
+
+
+def tap_currents(path, taps):
+    """Current into each tap: the sum over the grid's branches that cross the tap's edge."""
+    if not path.is_file():
+        raise ValueError(f"{path} is missing")
+    currents = [0.0] * len(taps)
+
+    def inside(box, x, y):
+        return box[0] - 1e-6 <= x <= box[2] + 1e-6 and box[1] - 1e-6 <= y <= box[3] + 1e-6
+
+    with open(path, newline="") as stream:
+        for row in csv.reader(stream):
+            try:
+                x0, y0, x1, y1, current = (float(row[i]) for i in (1, 2, 4, 5, 6))
+            except (IndexError, ValueError):
+                if row and row[0].startswith("Node0"):
+                    continue
+                raise ValueError(f"{path}: unreadable row {row}") from None
+            for index, box in enumerate(taps):
+                if inside(box, x0, y0) != inside(box, x1, y1):
+                    currents[index] += abs(current)
+    return currents
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 
@@ -71,6 +120,7 @@ def main():
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--limit", type=float, required=True, help="percent of the supply")
     parser.add_argument("--bin", type=float, default=20.0, help="map bin in um")
+    parser.add_argument("--layout", type=Path, help="DEF whose supply pins are the taps")
     options = parser.parse_args()
 
     options.out_folder.mkdir(parents=True, exist_ok=True)
@@ -92,6 +142,18 @@ def main():
                      f"{options.limit:g}%) at ({x:.1f}, {y:.1f}) um, {instance or 'no instance'}; {len(points)} nodes; "
                      f"map {net}.png from white (no drop) to red ({drop * 1e3:.2f} mV)")
         draw(points, options.out_folder / f"{net}.png", options.bin, max(drop, 1e-9))
+        if options.layout:
+            try:
+                taps = read_taps(options.layout)[net]
+                currents = tap_currents(options.ir_folder / f"{net}.current.csv", taps)
+            except ValueError as error:
+                lines.append(f"{net}: FAIL {error}")
+                failed = True
+                continue
+            for box, current in zip(taps, currents):
+                lines.append(f"{net}: tap at ({(box[0] + box[2]) / 2:.1f}, {(box[1] + box[3]) / 2:.1f}) um carries "
+                             f"{current * 1e3:.2f} mA")
+            lines.append(f"{net}: {len(taps)} taps carry {sum(currents) * 1e3:.2f} mA in all")
     text = "\n".join(lines)
     print(text)
     (options.out_folder / "ir_map.txt").write_text(text + "\n")
