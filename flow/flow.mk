@@ -133,7 +133,7 @@ $(FINAL_DIR)/$(LEVEL).final.gds: $(FINAL_DIR)/$(LEVEL).final.def flow/merge_gds.
 	@cat $(BUILD)/logs/gds.time
 
 # insertion delay and skew of the clk tree on the routed layout
-clock-check: $(FINAL_DIR)/$(LEVEL).final.def
+clock-check: $(FINAL_DIR)/$(LEVEL).final.def $(FINAL_DIR)/$(LEVEL).slow.spef
 	CLOCK_DEF=$(FINAL_DIR)/$(LEVEL).final.def CLOCK_SPEF=$(FINAL_DIR)/$(LEVEL).slow.spef CLOCK_SDC=$(SDC_FILE) \
 	  $(OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/reports/clock_tree.txt; exit $${PIPESTATUS[0]}
 
@@ -144,7 +144,7 @@ CLOCK_SLEW_RUNS := $(foreach corner,slow typ fast,$(foreach mode,func shift,cloc
 .PHONY: clock-slew $(CLOCK_SLEW_RUNS)
 clock-slew: $(CLOCK_SLEW_RUNS)
 
-$(CLOCK_SLEW_RUNS): clock-slew-%: $(FINAL_DIR)/$(LEVEL).final.def
+$(CLOCK_SLEW_RUNS): clock-slew-%: $(FINAL_DIR)/$(LEVEL).final.def $(FINAL_CORNERS:%=$(FINAL_DIR)/$(LEVEL).%.spef)
 	@mkdir -p $(BUILD)/reports
 	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
 	CLOCK_DEF=$< CLOCK_SPEF=$(FINAL_DIR)/$(LEVEL).$$corner.spef CLOCK_SDC=$(SDC_FILE) CLOCK_CORNER=$$corner JWG_MODE=$$mode \

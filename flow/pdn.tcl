@@ -70,8 +70,20 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal_width -spacing $topm
   -pitch $topmetal_pitch -offset $offset
 
 # denser straps south of the keep-out, the region farthest from the taps
+# a level may start them at the middle column's east halo instead, so that they also feed the strip beside the
+# keep-out's west edge
 set keepout_x [expr {$die_width - sqrt(0.12 * $die_width * $die_height)}]
-set dense_x [expr {$dense_straps_from eq "keepout" ? $keepout_x : $dense_straps_from}]
+set dense_x $keepout_x
+if {$dense_straps_from eq "middle"} {
+  set dense_x 0
+  foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+      set dense_x [expr {max($dense_x, [microns [[$inst getBBox] xMax]] + 20.0)}]
+    }
+  }
+} elseif {$dense_straps_from ne "keepout"} {
+  error "dense_straps_from is '$dense_straps_from', not keepout or middle"
+}
 set dense_offset [expr {$offset + $topmetal_pitch / 2}]
 while {$core_x0 + $dense_offset - $topmetal_width < $dense_x} {
   set dense_offset [expr {$dense_offset + $topmetal_pitch}]

@@ -1,10 +1,10 @@
 set level_sources 4
 
 # floorplan
-# first estimate of the plan, 2,687 x 1,791 um at 1.5:1. each column gets a strip of logic east of its macros,
-# since the macros and the per-source logic grow by a third while the outline grows by a quarter.
-set die_width 2687.0
-set die_height 1791.0
+# outline from the first routed design at 53%, derived in the plan. each column gets a strip of logic east of its
+# macros, since the macros and the per-source logic grow by a third while the outline grows by a quarter.
+set die_width 2691.0
+set die_height 1794.0
 set west_strip 136.0
 set middle_strip 144.0
 
@@ -18,7 +18,9 @@ set capture_at_pins 1
 set capture_limit 100.0
 
 # power grid
-set dense_straps_from keepout
+# the half-pitch TopMetal1 set begins at the middle column's east halo. begun at the keep-out, as in the block,
+# it left VDD 1.035% low at the virus current in the strip beside the keep-out, over the 1.0% of the plan.
+set dense_straps_from middle
 
 # decoupling
 # the block's 150 pF scaled by the cell area
