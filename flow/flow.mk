@@ -1,5 +1,5 @@
-NETLIST ?= $(BUILD)/synth/$(LEVEL).synth.v
-SDC_FILE ?= constraints/jwg.sdc
+NETLIST = $(BUILD)/synth/$(LEVEL).synth.v
+SDC_FILE = constraints/jwg.sdc
 OPENROAD = openroad -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD)
 STAGE_TIME = /usr/bin/time -f "%e s elapsed, %M kB peak"
