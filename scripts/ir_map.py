@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -154,6 +155,19 @@ def main():
                 lines.append(f"{net}: tap at ({(box[0] + box[2]) / 2:.1f}, {(box[1] + box[3]) / 2:.1f}) um carries "
                              f"{current * 1e3:.2f} mA")
             lines.append(f"{net}: {len(taps)} taps carry {sum(currents) * 1e3:.2f} mA in all")
+            # the solver gives branch currents without direction, so a grid node just outside a pin that current
+            # passes through on its way back into the pin counts twice; the rail current from the power shows it
+            log = options.ir_folder / f"{net}.log"
+            power = re.search(r"Total power\s*:\s*(\S+)\s*W", log.read_text()) if log.is_file() else None
+            if power is None:
+                lines.append(f"{net}: FAIL no total power in {log}")
+                failed = True
+                continue
+            rail = float(power.group(1)) / options.supply
+            lines.append(f"{net}: rail current from the power {rail * 1e3:.2f} mA")
+            if abs(sum(currents) - rail) > 0.01 * rail:
+                lines.append(f"{net}: note: the taps' currents sum to {100 * (sum(currents) / rail - 1):+.1f}% of the "
+                             f"rail current, so their split is approximate")
     text = "\n".join(lines)
     print(text)
     (options.out_folder / "ir_map.txt").write_text(text + "\n")
