@@ -234,6 +234,78 @@ found each one.
        the bridge.
      - ``+test=bist_bridge`` of the internal testbench
 
+Four-source derivative
+======================
+
+The derivative ``jwg4`` (the block at four sources, section Four-source derivative of the specification) was
+reviewed once more against the requirements, the plan and the block's specification. The outline, channels,
+region utilizations, south pin pitch, scan chain lengths, code memory loading at four sources, the summer's
+headroom and the clock insertion estimate were recomputed and held. Two faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 4.1
+     - The chip's share of the drop budget. The block's notes leave the chip's TopMetal2 1.06% of the 2% at 1.2
+       times the virus current (140 mA a rail). The derivative draws about 175 mA through the same five taps, and a
+       grid drawn as the block's would drop 1.1 to 1.3% at the virus current, 1.32 to 1.56% at 1.2 times. With the
+       chip's straps then dropping 1.33%, the total reaches 2.65 to 2.89% against 2%.
+     - serious
+     - The specification's 1.66% stays the sign-off limit of each level. The derivative's grid is designed for at
+       most 1.0% at the virus current, which leaves the chip 0.8% at 1.2 times, and the half-pitch TopMetal1 set
+       is extended where the first pass gives more. The integration notes give each level's drop, tap currents and
+       the chip's share.
+     - Sign-off IR figure of ``jwg4`` at the virus window against 1.0% in run records jwg4-pass-1 and
+       jwg4-outline, ``make ir-map LEVEL=jwg4``
+   * - 4.2
+     - Nothing held ``jwg4`` at four sources. A wrapper that left ``NUM_SOURCES`` at 3 passed every check: the
+       testbench took any count from 3 to 5 from the ID register, the size bound passed 50,684 cells, and the
+       floorplan and macro access checks counted whatever macros there were. A correct ``jwg4`` failed, since the
+       internal testbench stopped with "the internal checks need 3 sources".
+     - serious
+     - Bench defines per level (``JWG_TOP``, ``JWG_SOURCES``). A run fails when the ID register reports another
+       count, and the model and the internal testbench take their count from the define. The floorplan script
+       and check require 3N+1 macros, and the macro access monitor 3N+1 macros with 4N+1 ports. The interface
+       specification lists the ID value, fail bit, first unmapped window and STATUS bits at four sources.
+     - Both testbenches pass every run of both levels. A ``jwg4`` built at three sources failed all twelve runs
+       (ID reads 4a570301, expected 4a570401), and the floorplan check failed a ten-macro layout under ``jwg4``
+       (run record jwg4-floorplan).
+
+The sign-off draw of mutants differs at four sources, because the instance names differ. Both testbenches catch
+27 of 30 and 19 of 20 in control logic, and the main testbench alone 25 of 30 (83.3%), under the 85% that a
+release counts. The two clock-gate mutants of the draw are caught only by the internal testbench. These four
+survive, and each was traced through the RTL to no change at the ports. They are arguments, not proofs, since
+each proof ran out of time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Mutant
+     - Change inside the block
+     - Why no port sees it
+   * - ``local_error`` of the register bus never reset
+     - The flag keeps its value through a core reset.
+     - The bridge holds its request low during a core reset, so the flag is cleared on the first edge after it.
+   * - ``noise_sample_valid`` in the modulator of source 0 stuck at 1
+     - The modulator takes a noise sample as valid while the noise unit gives none.
+     - The noise filter clears its output whenever its valid flag is low, so the source adds zero either way.
+   * - First stage of the APB reset synchronizer stuck at 1
+     - The APB side leaves reset one ``apb_pclk`` cycle earlier.
+     - The length of a transfer is not specified, and the first transfer after the reset still returns its own
+       data.
+   * - Load condition of ``req_write`` in the register bus lost
+     - The register bus's copy of the write flag is loaded in every cycle, not only with a request, so it holds
+       for one cycle.
+     - Every unit reads the flag only in the cycle right after the request, when it still holds the request's
+       value.
+
 Mutants with no effect at the ports
 ===================================
 
