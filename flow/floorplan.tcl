@@ -18,7 +18,8 @@ proc microns {dbu} {
 }
 
 # outline
-# the south inset is wider because it holds the TopMetal1 supply bus, and its width is the level's.
+# the south inset is wider because it holds the TopMetal1 supply bus.
+set inset_south 40.0
 set inset_other 10.0
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

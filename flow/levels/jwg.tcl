@@ -6,7 +6,6 @@ set level_sources 3
 set die_width 2391.0
 set die_height 1594.0
 set west_strip 0.0
-set inset_south 40.0
 set middle_strip 0.0
 
 # placement

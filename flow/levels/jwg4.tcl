@@ -18,11 +18,6 @@ set capture_at_pins 1
 set capture_limit 100.0
 
 # power grid
-# the south inset holds the supply bus. at 48 um the core starts two rows higher than in the block and each bar
-# of the bus is 17.29 um wide instead of 13.51, because the drop of the south-east gathers along the bus east of
-# the last south tap.
-set inset_south 48.0
-
 # the half-pitch TopMetal1 set begins at the middle column's east halo. begun at the keep-out, as in the block,
 # it left VDD 1.035% low at the virus current in the strip beside the keep-out, over the 1.0% of the plan.
 set dense_straps_from middle
