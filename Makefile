@@ -98,8 +98,12 @@ $(PICTURE_FILE): $(BUILD)/final/$(LEVEL).final.def flow/overview.tcl
 # per-rail IR map at the power-virus workload, from the latest whole sign-off run
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_ARGS ?=
+# the block is held to the specification's 1.66% at the virus current, and the derivative to the 1.0% that its
+# grid is designed for, which leaves the chip's straps 0.8% of the budget (design review, finding 4.1)
+IR_LIMIT_jwg := 1.66
+IR_LIMIT_jwg4 := 1.0
 ir-map:
-	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir $(DOC_DIR)/ir --supply 1.2 --limit 1.66 \
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir $(DOC_DIR)/ir --supply 1.2 --limit $(IR_LIMIT_$(LEVEL)) \
 	  --layout $(FINAL_DIR)/$(LEVEL).final.def
 
 # whole sign-off from committed files: every stage to GDS and the hand-off views, the sign-off command, then the
