@@ -204,6 +204,106 @@ closure-2).
 At 1.2 times the virus current the block's drop is 0.94%, so the chip's TopMetal2 drop to the taps may
 take up to 1.06% of the 2% budget. The maps are in ``doc/ir/``.
 
+The current through each tap at the virus window is taken by ``make ir-map`` from the sign-off solver's branch
+currents, as the sum over the grid branches that leave the tap's pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - VDD (mA)
+     - VSS (mA)
+   * - south, W/8
+     - 17.29
+     - 17.66
+   * - south, 3W/8
+     - 24.14
+     - 25.45
+   * - south, 5W/8
+     - 37.34
+     - 40.18
+   * - west, H/4
+     - 17.59
+     - 12.89
+   * - west, 3H/4
+     - 20.45
+     - 20.61
+   * - all five
+     - 116.81
+     - 116.80
+
+The south tap at 5W/8, nearest the south-east, carries a third of each rail.
+
+Four-source derivative
+----------------------
+
+The derivative ``jwg4`` has the same ports, pin edges, clocks and port budgets in its own outline of 2,691 x
+1,794 um, with the keep-out 761.13 um square from x 1,929.87 and y 1,032.87 um. Its taps are at x 336.375,
+1,009.125 and 1,681.875 um on the south edge, VDD centred at y 8.395 um and VSS at y 23.545 um as in the block, and
+at y 448.5 and 1,345.5 um on the west edge. It draws 178.2 mW at the virus window, 148.3 mA through each rail (run
+jwg4-outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Location (um)
+   * - VDD
+     - 12.09 mV (1.008%)
+     - x 2,673, y 445, at the east edge beside the DAC pins
+   * - VSS
+     - 10.65 mV (0.888%)
+     - x 2,676, y 495, at the east edge beside the DAC pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - VDD (mA)
+     - VSS (mA)
+   * - south, W/8
+     - 21.62
+     - 21.24
+   * - south, 3W/8
+     - 30.75
+     - 31.55
+   * - south, 5W/8
+     - 49.57
+     - 52.07
+   * - west, H/4
+     - 20.45
+     - 17.77
+   * - west, 3H/4
+     - 26.10
+     - 25.86
+   * - all five
+     - 148.49
+     - 148.49
+
+The chip's share of the drop budget follows from each level's worst rail at 1.2 times its virus current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Virus current a rail
+     - Block's drop at 1.2 times
+     - Left to the chip's TopMetal2 of the 2%
+   * - ``jwg``
+     - 116.8 mA
+     - 0.94%
+     - 1.06%
+   * - ``jwg4``
+     - 148.3 mA
+     - 1.21%
+     - 0.79%
+
+The derivative's grid was designed to leave the chip 0.8%, and it leaves 0.79%: VDD is 0.1 mV over the design
+figure of 1.0% at the virus current. The chip's straps carry 27% more current into the derivative through the same
+five taps, so where they were sized for the block's 1.06% they would drop about 1.35% here, and their design must
+take the derivative's current. The maps are in ``doc/jwg4/ir/``.
+
 Keep-out
 ========
 
@@ -257,7 +357,9 @@ Hand-off views
 ==============
 
 ``make final`` builds the hand-off views from the routed database in ``build/jwg/final``. Those of
-run closure-2 are described here.
+run closure-2 are described here. ``make final LEVEL=jwg4`` builds the same views of the derivative in
+``build/jwg4/final``, named ``jwg4.final.gds``, ``jwg4.lef``, ``jwg4_func_slow.lib`` and so on, with the cell
+``jwg4`` (run jwg4-outline).
 
 .. list-table::
    :header-rows: 1

@@ -1134,3 +1134,148 @@ hold-margin-0.1 repaired hold on sign-off's extraction with a margin of 0.1 ns a
 utilization band, so the margin became 0.05 ns. closure-2 took that layout, with the checked timing
 views, the abstract's outline and the kit's macro models, through the whole sign-off with SIGNOFF PASS
 and every project check passing. The block is signed off on that run.
+
+Four-source derivative
+======================
+
+The derivative ``jwg4`` is the block at four sources, hardened in an outline of its own. Its top module
+``jwg4`` (``rtl/jwg4.sv``) has the block's ports by name, width and direction and instantiates ``jwg`` with
+``NUM_SOURCES`` = 4 as ``u_jwg``, so every instance name of the block stands below ``u_jwg.``. Clocks, resets,
+modes, port budgets, limits and sign-off checks are the block's, and the locked limits
+(``signoff/jwg4.limits.toml``) differ only in the planned size of 61,400 cells. It holds 13 macros: four each of
+the delay line, sine table and waypoint table, and the code memory. The flow is the block's, run with
+``LEVEL=jwg4``, and the settings that differ stand in ``flow/levels/jwg4.tcl``. The values seen at the ports
+that differ at four sources are given in the interface specification.
+
+Synthesis gives 61,538 logic cells, 65,065 cells and 10,469 registers, with 1,025,172 um2 of standard cells
+(run record jwg4-synth).
+
+Outline
+-------
+
+The first outline was the plan's estimate, 2,687 x 1,791 um at 1.5:1. The first routed design there (run
+jwg4-pass-1) held 1,308,872 um2 of cells without fill on 2,461,551 um2 that macros, halos and keep-out leave
+(53.2%). Inside that core the macros and halos block 1,613,715 um2. With that held and the keep-out at 12% of
+the outline, the outline that leaves the cells 53% is solved on the floorplan's own core (insets of 10 um, 40 um
+on the south, snapped to rows and sites):
+
+.. code-block:: text
+
+   free(W, H) = core(W, H) - keep-out in core(W, H) - 1,613,715 um2
+   1,308,872 / free(W, W / 1.5) = 0.53   gives   W = 2,689.34 um, H = 1,792.89 um
+
+Rounded up to whole microns at exactly 1.5:1, the outline is 2,691 x 1,794 um (4,827,654 um2), with a keep-out
+of 761.13 um from x 1,929.87 and y 1,032.87 um. The extra 3 um of height falls inside one row pitch, so the core
+keeps its 460 rows. The design routed at this outline (run jwg4-outline) holds 1,308,670 um2 of cells on
+2,468,800 um2, 53.0%.
+
+Columns and regions
+-------------------
+
+The three columns of the block stay, with their macro rows, but the macros and per-source logic grow by a third
+while the outline grows by a quarter. With the columns as wide as their macros, the west column would be at
+about 72% and the middle near 80%, and the south-east under 30%. Each column therefore has a strip of logic
+east of its macros: 136 um in the west column, which places the delay lines at x 1,039.68 um, and 144 um in the
+middle column, which ends at x 1,889.17 um, 40.7 um west of the keep-out. The strips hold whichever logic the
+placer puts there and carry no fence.
+
+The west column holds seven rows, from the south: waypoint table 0, sine tables 0 and 1, waypoint table 1, the
+code memory, waypoint table 2, sine tables 2 and 3, and waypoint table 3. Three of its channels are 183.62 um,
+and the last 198.74 um up to the north core edge. The middle column holds the four delay lines in two pairs,
+each pair facing a channel of 392.59 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 44 18
+
+   * - Region
+     - Extent (um)
+     - Contents
+     - Placed, routed (jwg4-outline)
+   * - West column
+     - x 0 to 1,039.68
+     - waypoint tables, sine tables and the code memory, with their capture registers, and a strip of 136 um
+     - 50.0%, 53.0%
+   * - Middle column
+     - x 1,039.68 to 1,889.17
+     - the delay lines and a strip of 144 um
+     - 56.4%, 59.2%
+   * - South-east
+     - x 1,889.17 to 2,691, outside the keep-out
+     - as in the block
+     - 46.2%, 47.2%
+   * - Whole block
+     - 2,691 x 1,794
+     -
+     - 50.7%, 53.0%
+
+The bands of the floorplan check are the block's. The south pins run from x 1,909.44 to 2,601.12 um at a pitch of
+5.28 um, east of the middle column's strip. The satellite, epoch and DAC pins are where the block has them.
+
+Capture registers
+-----------------
+
+Every macro output is captured by a register beside its pin. In the block the register was left to the placer,
+and the routed block has its farthest capture register 1,034.5 um from its pin, which made the block's worst setup
+path a delay line's read through a repeater pair. In the derivative the placement script moves each capture
+register, with any buffers that timing-driven placement put in front of it, to its pin just outside the halo
+before the chains are stitched, and legalization then places it. The floorplan check traces all 672 macro outputs
+to their registers and fails a derivative layout with one over 100 um. On jwg4-outline the farthest is 62.1 um.
+
+Setup before the tree
+---------------------
+
+The derivative's placement repairs setup before legalization. After placement alone the chip generator of source 2
+missed by 0.569 ns: its 32-bit rate carry and chip enable fan out to about a hundred registers that sit between the
+code memory's read registers in the west column and the modulator in the middle column. With the repair the
+placed design of jwg4-outline has +0.991 ns before the tree (run record jwg4-place).
+
+Derivative grid
+---------------
+
+The grid is the block's at the new outline. The taps are at x = W/8, 3W/8 and 5W/8 (336.375, 1,009.125 and
+1,681.875 um) on the south edge and y = H/4 and 3H/4 (448.5 and 1,345.5 um) on the west edge. The half-pitch
+TopMetal1 set starts at the middle column's east halo (x 1,745.17 um) instead of at the keep-out, so it also covers
+the strip between the middle column and the keep-out, the full core height. At the block's start the first pass
+dropped 1.035% on VDD there, at the virus current.
+
+The derivative draws about 148 mA through each rail at the power-virus window, against 117 mA for the block. Its
+grid is designed for 1.0% at the virus current, so that the chip's TopMetal2 keeps 0.8% of the 2% at 1.2 times that
+current (design review, finding 4.1), and ``make ir-map`` holds it to that figure, while the block is held to the
+specification's 1.66%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - VDD worst drop
+     - VSS worst drop
+   * - jwg4-pass-1
+     - the block's, at 2,687 x 1,791 um
+     - 12.42 mV (1.035%), strip beside the keep-out
+     - 10.95 mV (0.912%), east edge
+   * - jwg4-outline
+     - half-pitch set from the middle column
+     - 12.09 mV (1.008%), east edge
+     - 10.65 mV (0.888%), east edge
+   * - jwg4-grid (dropped)
+     - and a south inset of 48 um, bars of 17.29 um
+     - 10.85 mV (0.904%), delay line of source 3
+     - 9.73 mV (0.811%), east edge
+
+In jwg4-outline the drop along the south edge grows from 6 mV near the tap at 5W/8 to 11.5 mV at the east end and
+rises by only 0.6 mV from there up the east edge, so most of it gathers along the south bus east of the last tap,
+which carries the whole south-east's current 1 mm. Wider bars took VDD under 1.0% in jwg4-grid, but that layout lost
+the port buffer of ``rst_n`` in placement and missed the clock-network slew limit, and it was dropped (run record
+jwg4-grid). VDD therefore stands 0.1 mV over the design figure, and the miss is listed as open.
+
+Clock tree
+----------
+
+The tree is built as in the block, with the trunk to the nearest clear row south of the die centre. It has 10,409
+sinks, the 34 macro clock pins included, and 1,640 buffers and inverters. Over every sink at the slow corner on the
+routed layout of jwg4-outline, the insertion delay is 2.480 ns and the skew 0.244 ns, against 3.0 and 0.6 ns. The
+worst clock-network slew is 0.246 ns at the slow corner, 4 ps under the constraints' limit, at the input of a tree
+buffer of source 1's gated branch. The tree builder aims at the limit on its sinks but not on the nets between its
+own buffers, and in the layouts tried after jwg4-grid such nets reached 0.267 to 0.423 ns.

@@ -130,3 +130,85 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,061,976
      - release-1.1.rst
+   * - jwg4-synth
+     - 7192b74
+     - synthesis of ``jwg4`` (four sources)
+     - +0.29 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,025,172
+     - jwg4-synth.rst
+   * - jwg4-floorplan
+     - 7192b74
+     - floorplan of ``jwg4`` at 2,687 x 1,791 um; floorplan check on a ten-macro layout, failed as it should
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - jwg4-floorplan.rst
+   * - jwg4-place-1
+     - 7192b74
+     - placement of ``jwg4`` with the block's settings
+     - -0.569
+     - -35.70
+     - not timed
+     - n/a
+     - n/a
+     - 1,250,236
+     - jwg4-place.rst
+   * - jwg4-place-3
+     - 7192b74
+     - placement with setup repair and the capture registers at the macro pins
+     - +1.000
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 1,252,604
+     - jwg4-place.rst
+   * - jwg4-pass-1
+     - e75482d
+     - whole sign-off run of ``jwg4`` at 2,687 x 1,791 um, SIGNOFF FAIL on the missing run record only
+     - +0.896
+     - 0
+     - +0.100
+     - 0 hard
+     - 0 (DRC and LVS clean)
+     - 1,308,872
+     - jwg4-pass-1.rst
+   * - jwg4-outline
+     - c41adc2
+     - whole sign-off run of ``jwg4`` at 2,691 x 1,794 um, SIGNOFF PASS and every project check, VDD drop 1.008%
+     - +0.919
+     - 0
+     - +0.104
+     - 0 hard
+     - 0 (DRC and LVS clean)
+     - 1,308,670
+     - jwg4-outline.rst
+   * - jwg-rebuild
+     - b5cfe31
+     - the block rebuilt by the flow shared with ``jwg4``, whole sign-off run with the record check, SIGNOFF PASS and
+       every project check, layout equal to release 1.1
+     - +0.621
+     - 0
+     - +0.100
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,061,976
+     - jwg-rebuild.rst
+   * - jwg4-grid
+     - b6deee3
+     - whole sign-off run of ``jwg4`` with a 48 um south inset: SIGNOFF FAIL (port buffer of ``rst_n``), clock slew
+       0.307 ns over its limit; dropped, VDD drop 0.904%
+     - +0.856
+     - 0
+     - +0.094
+     - 0 hard
+     - 0 (DRC and LVS clean)
+     - 1,303,851
+     - jwg4-grid.rst
