@@ -9,21 +9,15 @@ about 5% of the period before the clock tree, a worst slack of at least -0.43 ns
 The first placement, with the block's placement settings, missed by 0.569 ns. Every failing endpoint lay in one
 source: 111 in the chip generator of source 2 (``lfsr``, ``word_next``, ``word_current``, ``g1``, ``g2``) and 5
 in its NCO. The worst path runs from bit 1 of the 32-bit chip-rate accumulator through the carry, the chip enable
-``advance`` and its fan-out of about a hundred registers to ``lfsr[27]``, with 44 cells and 8.465 ns of arrival:
+``advance`` and its fan-out of about a hundred registers to ``lfsr[27]``, with 44 cells and 8.465 ns of arrival
+against 7.896 ns required. Its last 0.58 ns are two ``sg13g2_buf_2`` repeaters that the timing-driven placement put
+on the long enable wire.
 
-.. code-block:: text
-
-   Startpoint: u_jwg.gen_source[2].u_source.u_chip_gen.accumulator[1]$_DFFE_PP0P_
-   Endpoint: u_jwg.gen_source[2].u_source.u_chip_gen.lfsr[27]$_DFFE_PP0P_
-      0.328    7.824 v rebuffer7893/X (sg13g2_buf_2)
-      0.251    8.075 v rebuffer7894/X (sg13g2_buf_2)
-            8.465   data arrival time
-           -0.569   slack (VIOLATED)
-
-The same path had 0.008 ns to spare in the block's placement. The chip generator's registers are pulled two ways,
+The block's placement had 0.008 ns to spare on its worst path, from the chirp rate of source 1 to the stop limit of
+its NCO, and its chip generators met. The derivative's chip generator registers are pulled two ways,
 the code word registers toward the code memory's read registers in the west column and the LFSR and Gold
 registers toward the modulator in the middle column. The middle 90% of its cells spans 800 um in x and 580 um in y
-for source 2, and the last 0.58 ns of the path is two buffers on the long enable wire.
+for source 2.
 
 Two changes were tried, each from the same grid database:
 
