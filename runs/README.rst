@@ -212,3 +212,14 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,303,851
      - jwg4-grid.rst
+   * - signoff-both
+     - 7703a4b
+     - clean checkout, ``make signoff`` of both levels: SIGNOFF PASS for ``jwg`` and ``jwg4``, every project check
+       but ``jwg4``'s IR map against 1.0%
+     - +0.621 (jwg), +0.919 (jwg4)
+     - 0
+     - +0.100 (jwg), +0.104 (jwg4)
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,061,976 (jwg), 1,308,670 (jwg4)
+     - signoff-both.rst
