@@ -46,7 +46,7 @@ proc instance_summary {} {
 report_eco "routed, functional mode"
 set before [instance_summary]
 
-# slew and load repair on the routed database
+# repairs on the routed database
 # the fill comes out and the decap cells stay, since remove_fillers would take both
 foreach inst [$block getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -54,6 +54,151 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# clock network slew on the extracted wires
+# a level may set a target for the slowest pin of each clock net at the slow corner. a net over it first gets
+# the next larger buffer as its driver, up to three times; a resized driver leaves the net's extracted wires
+# valid, so the slews read after it hold.
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+if {$clock_slew_target > 0} {
+  set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set changes {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+      if {$size < 0 || $size == [llength $clock_buffers] - 1 || [$driver isDoNotTouch]} {
+        continue
+      }
+      if {[clock_net_slew $net] > $clock_slew_target} {
+        lappend changes $driver [lindex $clock_buffers [expr {$size + 1}]]
+      }
+    }
+    foreach {driver master} $changes {
+      replace_cell [$driver getName] $master
+    }
+    incr resized [expr {[llength $changes] / 2}]
+    puts "clock slew, round $round: [expr {[llength $changes] / 2}] drivers made larger"
+    if {![llength $changes]} {
+      break
+    }
+  }
+
+  # a net that stays over its target behind the largest buffer, or behind a trunk buffer, gets repeaters for its
+  # late loads. the late loads form groups of loads within 300 um of the group's farthest one, and each group
+  # more than 200 um from the driver gets a sg13g2_buf_16 halfway between the driver and the group's centre, so
+  # that no wire carries the whole length and the driver sees about half of it.
+  set late_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [clock_net_slew $net] > $clock_slew_target} {
+      lappend late_nets $net
+    }
+  }
+  set repeaters 0
+  foreach net $late_nets {
+    set name [$net getName]
+    set slew [clock_net_slew $net]
+    set driver ""
+    set late {}
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[get_property [get_pins $pin] slew_max] > $clock_slew_target} {
+        lassign [$iterm getAvgXY] - x y
+        lappend late [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+    if {$driver eq ""} {
+      puts [format "clock slew: %s reads %.3f ns and has no driver" $name $slew]
+      continue
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set dx [ord::dbu_to_microns $dx]
+    set dy [ord::dbu_to_microns $dy]
+    set by_distance {}
+    foreach load $late {
+      lappend by_distance [concat $load [expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}]]
+    }
+    set groups {}
+    foreach load [lsort -real -decreasing -index 3 $by_distance] {
+      set joined 0
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        set seed [lindex $groups $g 0]
+        if {abs([lindex $seed 1] - [lindex $load 1]) + abs([lindex $seed 2] - [lindex $load 2]) <= 300.0} {
+          lset groups $g [concat [lindex $groups $g] [list $load]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $load]
+      }
+    }
+    set held [$net isDoNotTouch]
+    if {$held} {
+      unset_dont_touch [get_nets $name]
+    }
+    set placed 0
+    foreach group $groups {
+      set cx 0.0
+      set cy 0.0
+      set pins {}
+      foreach load $group {
+        lappend pins [lindex $load 0]
+        set cx [expr {$cx + [lindex $load 1] / [llength $group]}]
+        set cy [expr {$cy + [lindex $load 2] / [llength $group]}]
+      }
+      if {abs($cx - $dx) + abs($cy - $dy) <= 200.0} {
+        continue
+      }
+      set x [expr {($dx + $cx) / 2}]
+      set y [expr {($dy + $cy) / 2}]
+      set repeater [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+        -buffer_name clock_repeater -net_name clock_repeater]
+      [[$repeater findITerm X] getNet] setSigType CLOCK
+      incr placed
+      puts [format "clock slew: %s read %.3f ns; %d late loads behind a repeater at %.1f, %.1f um" $name $slew \
+        [llength $pins] $x $y]
+    }
+    if {$held} {
+      set_dont_touch [get_nets $name]
+    }
+    if {$placed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {!$placed} {
+      puts [format "clock slew: %s reads %.3f ns with its late loads within 200 um of the driver" $name $slew]
+    }
+    incr repeaters $placed
+  }
+  puts "clock slew: $resized drivers made larger, $repeaters repeaters"
+  report_eco "after clock net repair"
+}
+
+# slew and load repair
 repair_design -slew_margin 15 -cap_margin 15
 # setup is repaired once more on the extracted wires, for the few paths that detailed routing made longer
 repair_timing -setup -setup_margin 0.1

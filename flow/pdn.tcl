@@ -186,6 +186,32 @@ foreach strap $vdd_straps {
   via_array $vdd_wire $x0 $stub_bottom $x1 $jumper_top
 }
 
+# a level may double the VDD bar with a Metal5 bar beneath it, joined by TopVia1 arrays every 16 um. VDD feeds
+# the east through the bar alone; the VSS bar cannot be doubled, since the VDD jumpers cross beneath it.
+if {$bus_metal5_vdd} {
+  set x0 [lindex $vdd_west 0]
+  odb::dbSBox_create $vdd_wire $metal5 [dbu $x0] [dbu [lindex $vdd_bar 0]] [dbu $bus_east] [dbu [lindex $vdd_bar 1]] STRIPE
+  # the jumpers already have their arrays in the bar: a column keeps 2 um clear of them
+  set jumpers {}
+  foreach strap $vdd_straps {
+    if {[lindex $strap 1] + $spacing > [lindex $vss_west 0]} {
+      lappend jumpers [lrange $strap 0 1]
+    }
+  }
+  set via_width 8.0
+  for {set x [expr {$x0 + 1.0}]} {$x + $via_width <= $bus_east - 1.0} {set x [expr {$x + 16.0}]} {
+    set clear 1
+    foreach jumper $jumpers {
+      if {$x < [lindex $jumper 1] + 2.0 && $x + $via_width > [lindex $jumper 0] - 2.0} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      via_array $vdd_wire $x [lindex $vdd_bar 0] [expr {$x + $via_width}] [lindex $vdd_bar 1]
+    }
+  }
+}
+
 # supply pins at the taps
 set tap_length 20.0
 foreach {name net bar west} [list VDD $vdd $vdd_bar $vdd_west VSS $vss $vss_bar $vss_west] {

@@ -17,9 +17,15 @@ set capture_at_pins 0
 # the half-pitch TopMetal1 set begins where the keep-out does
 set dense_straps_from keepout
 
+# the VDD bar of the south bus is not doubled on Metal5
+set bus_metal5_vdd 0
+
 # decoupling
 set decap_target 150000.0
 
 # last stage
+# the clock drivers keep the tree builder's sizes
+set clock_slew_target 0.0
+
 # hold margin at sign-off's extraction, derived in the plan
 set hold_margin 0.05

@@ -22,10 +22,19 @@ set capture_limit 100.0
 # it left VDD 1.035% low at the virus current in the strip beside the keep-out, over the 1.0% of the plan.
 set dense_straps_from middle
 
+# the VDD bar of the south bus is doubled on Metal5. with TopMetal1 alone, VDD dropped 12.09 mV (1.008%) at the
+# virus current at the east edge, fed along the bar from the last south tap, over the 1.0% of the plan.
+set bus_metal5_vdd 1
+
 # decoupling
 # the block's 150 pF scaled by the cell area
 set decap_target 185000.0
 
 # last stage
+# a clock net that reads over 0.22 ns on the extracted wires at the slow corner gets a larger driver, and behind
+# the largest buffer or a trunk buffer repeaters for its late loads. the tree builder aims at the 0.25 ns limit
+# at the registers only, and its nets between buffers reached 0.246 to 0.277 ns in the placements tried.
+set clock_slew_target 0.22
+
 # hold margin at sign-off's extraction, derived in the plan
 set hold_margin 0.05
