@@ -95,8 +95,23 @@ hold_tree_nets 1
 estimate_parasitics -placement
 repair_design
 build_trees
+# the nets at the signal pins are held through the setup repair, which may otherwise take a port buffer out and
+# rebuffer its net, leaving the port on logic
 if {$place_setup_repair} {
+  set port_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      lappend port_nets [$net getName]
+    }
+  }
+  foreach net $port_nets {
+    set_dont_touch [get_nets $net]
+  }
   repair_timing -setup -setup_margin 0.0
+  foreach net $port_nets {
+    unset_dont_touch [get_nets $net]
+  }
 }
 detailed_placement
 check_placement -verbose
