@@ -258,11 +258,12 @@ headroom and the clock insertion estimate were recomputed and held. Two faults w
        chip's straps then dropping 1.33%, the total reaches 2.65 to 2.89% against 2%.
      - serious
      - The specification's 1.66% stays the sign-off limit of each level. The derivative's grid is designed for at
-       most 1.0% at the virus current, which leaves the chip 0.8% at 1.2 times, and the half-pitch TopMetal1 set
-       is extended where the first pass gives more. The integration notes give each level's drop, tap currents and
-       the chip's share.
-     - Sign-off IR figure of ``jwg4`` at the virus window against 1.0% in run records jwg4-pass-1 and
-       jwg4-outline, ``make ir-map LEVEL=jwg4``
+       most 1.0% at the virus current, which leaves the chip 0.8% at 1.2 times. The half-pitch TopMetal1 set is
+       extended over the strip beside the keep-out, and the VDD bar of the south bus is doubled on Metal5. The
+       integration notes give each level's drop, tap currents and the chip's share.
+     - Sign-off IR figure of ``jwg4`` at the virus window against 1.0% in run records jwg4-pass-1,
+       jwg4-outline and jwg4-closure (VDD 0.943%, VSS 0.884%, with the VDD bar doubled on Metal5),
+       ``make ir-map LEVEL=jwg4``
    * - 4.2
      - Nothing held ``jwg4`` at four sources. A wrapper that left ``NUM_SOURCES`` at 3 passed every check: the
        testbench took any count from 3 to 5 from the ID register, the size bound passed 50,684 cells, and the

@@ -240,8 +240,9 @@ Four-source derivative
 The derivative ``jwg4`` has the same ports, pin edges, clocks and port budgets in its own outline of 2,691 x
 1,794 um, with the keep-out 761.13 um square from x 1,929.87 and y 1,032.87 um. Its taps are at x 336.375,
 1,009.125 and 1,681.875 um on the south edge, VDD centred at y 8.395 um and VSS at y 23.545 um as in the block, and
-at y 448.5 and 1,345.5 um on the west edge. It draws 178.2 mW at the virus window, 148.3 mA through each rail (run
-jwg4-outline).
+at y 448.5 and 1,345.5 um on the west edge. Its VDD bar on the south edge is doubled by a Metal5 bar beneath it
+(specification, section Four-source derivative). It draws 178.2 mW at the virus window, 148.3 mA through each rail
+(run jwg4-closure).
 
 .. list-table::
    :header-rows: 1
@@ -250,11 +251,11 @@ jwg4-outline).
      - Worst drop
      - Location (um)
    * - VDD
-     - 12.09 mV (1.008%)
-     - x 2,673, y 445, at the east edge beside the DAC pins
+     - 11.32 mV (0.943%)
+     - x 1,382, y 1,572, at the delay line macro of source 3
    * - VSS
-     - 10.65 mV (0.888%)
-     - x 2,676, y 495, at the east edge beside the DAC pins
+     - 10.61 mV (0.884%)
+     - x 2,680, y 480, at the east edge beside the DAC pins
 
 .. list-table::
    :header-rows: 1
@@ -263,23 +264,23 @@ jwg4-outline).
      - VDD (mA)
      - VSS (mA)
    * - south, W/8
-     - 21.62
-     - 21.24
+     - 22.28
+     - 21.20
    * - south, 3W/8
-     - 30.75
-     - 31.55
+     - 31.07
+     - 31.56
    * - south, 5W/8
-     - 49.57
-     - 52.07
+     - 50.66
+     - 52.06
    * - west, H/4
-     - 20.45
-     - 17.77
+     - 19.33
+     - 17.79
    * - west, 3H/4
-     - 26.10
-     - 25.86
+     - 25.38
+     - 25.89
    * - all five
-     - 148.49
-     - 148.49
+     - 148.71
+     - 148.50
 
 The chip's share of the drop budget follows from each level's worst rail at 1.2 times its virus current:
 
@@ -296,11 +297,11 @@ The chip's share of the drop budget follows from each level's worst rail at 1.2 
      - 1.06%
    * - ``jwg4``
      - 148.3 mA
-     - 1.21%
-     - 0.79%
+     - 1.13%
+     - 0.87%
 
-The derivative's grid was designed to leave the chip 0.8%, and it leaves 0.79%: VDD is 0.1 mV over the design
-figure of 1.0% at the virus current. The chip's straps carry 27% more current into the derivative through the same
+The derivative's grid was designed to leave the chip 0.8%, and it leaves 0.87%: VDD drops 0.943% at the virus
+current, under the design figure of 1.0%. The chip's straps carry 27% more current into the derivative through the same
 five taps, so where they were sized for the block's 1.06% they would drop about 1.35% here, and their design must
 take the derivative's current. The maps are in ``doc/jwg4/ir/``.
 
@@ -359,7 +360,7 @@ Hand-off views
 ``make final`` builds the hand-off views from the routed database in ``build/jwg/final``. Those of
 run closure-2 are described here. ``make final LEVEL=jwg4`` builds the same views of the derivative in
 ``build/jwg4/final``, named ``jwg4.final.gds``, ``jwg4.lef``, ``jwg4_func_slow.lib`` and so on, with the cell
-``jwg4`` (run jwg4-outline).
+``jwg4`` (runs jwg4-outline and jwg4-closure).
 
 .. list-table::
    :header-rows: 1

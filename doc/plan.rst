@@ -1263,19 +1263,39 @@ specification's 1.66%.
      - and a south inset of 48 um, bars of 17.29 um
      - 10.85 mV (0.904%), delay line of source 3
      - 9.73 mV (0.811%), east edge
+   * - jwg4-closure
+     - and the VDD bar doubled on Metal5
+     - 11.32 mV (0.943%), delay line of source 3
+     - 10.61 mV (0.884%), east edge
 
 In jwg4-outline the drop along the south edge grows from 6 mV near the tap at 5W/8 to 11.5 mV at the east end and
 rises by only 0.6 mV from there up the east edge, so most of it gathers along the south bus east of the last tap,
-which carries the whole south-east's current 1 mm. Wider bars took VDD under 1.0% in jwg4-grid, but that layout lost
-the port buffer of ``rst_n`` in placement and missed the clock-network slew limit, and it was dropped (run record
-jwg4-grid). VDD therefore stands 0.1 mV over the design figure, and the miss is listed as open.
+which carries the whole south-east's current 1 mm. Wider bars took VDD under 1.0% in jwg4-grid, but the core moved
+up with them, and that layout lost the port buffer of ``rst_n`` in placement and missed the clock-network slew
+limit; it was dropped (run record jwg4-grid).
+
+The derivative's VDD bar is therefore doubled in place: a Metal5 bar of the same 13.51 um lies beneath the
+TopMetal1 bar from the west bus to the east end, joined to it by TopVia1 arrays every 16 um, and adds a fifth to
+the bar's conductance (0.103 against 0.021 ohms a square). The bar stays outside the rows, and no signal wire runs
+on Metal5 that low. The VSS bar is not doubled, since the VDD straps reach their bar through Metal5 jumpers under
+it, and VSS meets 1.0% without it. In jwg4-closure the east edge fell from 12.09 to 11.19 mV, and the worst VDD
+point, 11.32 mV (0.943%), is now at the delay line macro of source 3, north of the middle column.
 
 Clock tree
 ----------
 
 The tree is built as in the block, with the trunk to the nearest clear row south of the die centre. It has 10,409
-sinks, the 34 macro clock pins included, and 1,640 buffers and inverters. Over every sink at the slow corner on the
-routed layout of jwg4-outline, the insertion delay is 2.480 ns and the skew 0.244 ns, against 3.0 and 0.6 ns. The
-worst clock-network slew is 0.246 ns at the slow corner, 4 ps under the constraints' limit, at the input of a tree
-buffer of source 1's gated branch. The tree builder aims at the limit on its sinks but not on the nets between its
-own buffers, and in the layouts tried after jwg4-grid such nets reached 0.267 to 0.423 ns.
+sinks, the 34 macro clock pins included. The tree builder aims at the constraints' 0.25 ns on its sinks but not on
+the nets between its own buffers, and its estimate of those nets reads low: in the placement of jwg4-closure a
+``sg13g2_buf_16`` at x 840, y 1,128 um drove six tree buffers up to 1,032 um away, whose far inputs the builder put
+at 0.225 ns and the extracted wires at 0.276 ns. In jwg4-outline the worst such pin was at 0.246 ns, and in the
+layouts tried after jwg4-grid they reached 0.267 to 0.423 ns.
+
+The derivative's ECO stage therefore repairs the clock nets on the extracted wires of the routed layout, to a target
+of 0.22 ns at the slow corner. A net over it first gets the next larger buffer as its driver, up to three times,
+which leaves its extracted wires valid. A net that stays over it behind a ``sg13g2_buf_16`` or a trunk buffer gets
+repeaters: its late loads form groups within 300 um of each other, and each group more than 200 um from the driver
+gets a ``sg13g2_buf_16`` halfway between the driver and the group's centre. Tried on four trees, it left the worst
+pin at 0.216 to 0.232 ns with the skew at 0.29 to 0.51 ns (run record jwg4-closure). In jwg4-closure it made three
+drivers larger and placed four repeaters, and over every sink at the slow corner the insertion delay is 2.280 ns
+and the skew 0.330 ns, against 3.0 and 0.6 ns, with the worst clock-network slew at 0.217 ns.

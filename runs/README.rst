@@ -223,3 +223,14 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,061,976 (jwg), 1,308,670 (jwg4)
      - signoff-both.rst
+   * - jwg4-closure
+     - e267a91
+     - clean clone, ``jwg4`` with the VDD bar doubled on Metal5 and the ECO stage's clock-net repair: SIGNOFF PASS
+       with the record written and every project check, VDD 0.943% against 1.0%; ``jwg`` rebuilt on the same clone
+     - +0.902
+     - 0
+     - +0.100
+     - 0 hard
+     - 0 (DRC and LVS clean)
+     - 1,305,963
+     - jwg4-closure.rst

@@ -24,16 +24,16 @@ jwg4,bench_dac_samples_per_kcycle,1000
 jwg4,bench_sat_latency_cycles,6
 jwg4,bench_virus_end_ns,270368
 jwg4,bench_virus_start_ns,246540
-jwg4,cell_area_um2,1.30867e+06
+jwg4,cell_area_um2,1.30596e+06
 jwg4,core_area_um2,4.64385e+06
 jwg4,die_area_um2,4.82765e+06
 jwg4,excepted_endpoints,356
 jwg4,exceptions,11
-jwg4,hold_slack_ns,0.103836
+jwg4,hold_slack_ns,0.100359
 jwg4,max_delays_ns,8.5
 jwg4,period_ns,8.51
-jwg4,power_mw,178.201
-jwg4,setup_slack_ns,0.919454
+jwg4,power_mw,178.187
+jwg4,setup_slack_ns,0.901836
 jwg4,synth_cells,65052
 jwg4,timed_endpoints,39824
-jwg4,wire_length_um,4.82322e+06
+jwg4,wire_length_um,4.80686e+06
