@@ -113,7 +113,7 @@ On the new placement the tree reached 0.276 ns at the slow corner on the extract
 limit, at the far loads of ``clknet_1_0_0_clk_trunk_119014``: a ``sg13g2_buf_16`` at x 840, y 1,128 um driving six
 tree buffers up to 1,032 um away, 0.198 ns already at its own output. The tree builder aims at the limit on the
 register pins; at its own stage its estimate of that pin was 0.225 ns, and of another net's far pin 0.182 ns
-against 0.276 ns extracted. Trials from the exp clone's copies of this placement (P1) and of ``jwg4-outline``'s (P0),
+against 0.276 ns extracted. Trials in a second clone on this placement (P1) and on ``jwg4-outline``'s (P0),
 each taken to the routed layout and the project's clock checks:
 
 .. list-table::
@@ -177,5 +177,5 @@ Port nets
 Commit ``358fe9b`` holds the nets at the signal pins under dont_touch through the derivative's setup repair in
 placement, which had taken the port buffer of ``rst_n`` out in ``jwg4-grid``. On this placement the repair touched
 no port net: the derivative's placement from the flow with the hold equals the one without it, and its final DEF
-too (SHA-256 without the date line ``47096882...`` in both, built in the exp clone and in this run). ``jwg`` runs no
+too (SHA-256 without the date line ``47096882...`` in both, built in a second clone and in this run). ``jwg`` runs no
 setup repair in placement.
