@@ -111,11 +111,10 @@ Clock nets
 
 On the new placement the tree reached 0.276 ns at the slow corner on the extracted wires, six pins over the 0.25 ns
 limit, at the far loads of ``clknet_1_0_0_clk_trunk_119014``: a ``sg13g2_buf_16`` at x 840, y 1,128 um driving six
-tree buffers up to 1,032 um away, 0.217 ns already at its own output on the routed extraction that the ECO
-stage reads. The tree builder aims at the limit on the
-register pins; at its own stage its estimate of that pin was 0.225 ns, and of another net's far pin 0.182 ns
-against 0.276 ns extracted. Trials in a second clone on this placement (P1) and on ``jwg4-outline``'s (P0),
-each taken to the routed layout and the project's clock checks:
+tree buffers up to 1,032 um away, 0.217 ns already at its own output on the routed extraction that the ECO stage
+reads. The tree builder aims at the limit on the register pins; at its own stage its estimate of that pin was 0.225
+ns, and of another net's far pin 0.182 ns against 0.276 ns extracted. Trials in a second clone on this placement (P1)
+and on ``jwg4-outline``'s (P0), each taken to the routed layout and the project's clock checks:
 
 .. list-table::
    :header-rows: 1
