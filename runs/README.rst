@@ -234,3 +234,14 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,305,963
      - jwg4-closure.rst
+   * - signoff-both-2
+     - e79f413
+     - clean checkout, ``make signoff`` of both levels with the record check: SIGNOFF PASS for ``jwg`` and ``jwg4``,
+       every project check, layouts equal to release 1.1 and ``jwg4-closure``
+     - +0.621 (jwg), +0.902 (jwg4)
+     - 0
+     - +0.100 (jwg), +0.100 (jwg4)
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,061,976 (jwg), 1,305,963 (jwg4)
+     - signoff-both-2.rst
