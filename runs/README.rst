@@ -235,7 +235,7 @@ standard-cell area in um2 without macros.
      - 1,305,963
      - jwg4-closure.rst
    * - signoff-both-2
-     - e79f413
+     - 3e1a4e6
      - clean checkout, ``make signoff`` of both levels with the record check: SIGNOFF PASS for ``jwg`` and ``jwg4``,
        every project check, layouts equal to release 1.1 and ``jwg4-closure``
      - +0.621 (jwg), +0.902 (jwg4)

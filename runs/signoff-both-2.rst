@@ -1,7 +1,7 @@
 Both levels from a clean checkout, after jwg4-closure
 =====================================================
 
-Run ``signoff-both-2``, commit ``e79f413``: a clean clone with an empty ``build/``, ``make signoff THREADS=8``,
+Run ``signoff-both-2``, commit ``3e1a4e6``: a clean clone with an empty ``build/``, ``make signoff THREADS=8``,
 which builds and signs off ``jwg`` and then ``jwg4``, each with the record check on the rows of
 ``runs/signoff.csv``. It took 1 hour 21 minutes on 15 cores and ended with exit 0.
 
