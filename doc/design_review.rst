@@ -282,7 +282,8 @@ The sign-off draw of mutants differs at four sources, because the instance names
 27 of 30 and 19 of 20 in control logic, and the main testbench alone 25 of 30 (83.3%), under the 85% that a
 release counts. The two clock-gate mutants of the draw are caught only by the internal testbench. These four
 survive, and each was traced through the RTL to no change at the ports. They are arguments, not proofs, since
-each proof ran out of time:
+each proof ran out of time; with the sign-off configuration's patience at 12 instead of 3 they ran under the same
+processor limit and stayed undecided (run record mutants-patience-12):
 
 .. list-table::
    :header-rows: 1

@@ -245,3 +245,14 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,061,976 (jwg), 1,305,963 (jwg4)
      - signoff-both-2.rst
+   * - mutants-patience-12
+     - 682e41d
+     - mutants of ``jwg4`` with the sign-off configuration's patience at 12 instead of 3: the same three survivors,
+       since the proofs keep the same processor limit; dropped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants-patience-12.rst
