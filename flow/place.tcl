@@ -82,6 +82,37 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # port buffers
 # every signal port gets a buffer beside its pin, so the chip sees one known driver and load at the boundary
 buffer_ports -inputs -outputs
+# an input that timing-driven global placement has already buffered gets no port buffer from buffer_ports, and its
+# pin then drives two or more buffers placed for timing (rst_n at a 48 um south inset). each such input gets one
+# buffer at its pin ahead of them.
+set port_buffers_added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set all_buffers 1
+  foreach iterm $loads {
+    if {![string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+      set all_buffers 0
+    }
+  }
+  if {!$all_buffers} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location $location \
+    -buffer_name port_buffer -net_name port_buffer
+  incr port_buffers_added
+  puts "port buffer added at [$bterm getName] ahead of [llength $loads] buffers"
+}
+puts "port buffers added after buffer_ports: $port_buffers_added"
 
 # tie cells
 # a tie cell a load, beside it, in place of one tie net buffered across the die
