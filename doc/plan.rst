@@ -1271,8 +1271,9 @@ specification's 1.66%.
 In jwg4-outline the drop along the south edge grows from 6 mV near the tap at 5W/8 to 11.5 mV at the east end and
 rises by only 0.6 mV from there up the east edge, so most of it gathers along the south bus east of the last tap,
 which carries the whole south-east's current 1 mm. Wider bars took VDD under 1.0% in jwg4-grid, but the core moved
-up with them, and that layout lost the port buffer of ``rst_n`` in placement and missed the clock-network slew
-limit; it was dropped (run record jwg4-grid).
+up with them, and in that layout ``rst_n`` met logic with no buffer between (the two buffers that global placement had put on
+it, in place of a port buffer, were removed by the setup repair; run record jwg4-port-buffer) and the
+clock-network slew limit was missed; it was dropped (run record jwg4-grid).
 
 The derivative's VDD bar is therefore doubled in place: a Metal5 bar of the same 13.51 um lies beneath the
 TopMetal1 bar from the west bus to the east end, joined to it by TopVia1 arrays every 16 um, and adds a fifth to

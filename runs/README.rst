@@ -256,3 +256,26 @@ standard-cell area in um2 without macros.
      - n/a
      - n/a
      - mutants-patience-12.rst
+   * - jwg4-port-buffer
+     - 0959a48
+     - placements of ``jwg4`` at a 48 um south inset: the hold on the port nets keeps the buffers on ``rst_n``, which
+       global placement had put there in place of a port buffer; the flow now adds one port buffer there, and
+       changes neither committed layout
+     - +0.977
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - jwg4-port-buffer.rst
+   * - jwg4-release-probe
+     - 0959a48
+     - clean clone, release run of ``jwg4``: SIGNOFF FAIL on the mutant bar alone (25 of 30 by the main testbench),
+       every other check and every project check passed
+     - +0.902
+     - 0
+     - +0.100
+     - 0 hard
+     - 0 (DRC without the extra rules; LVS clean)
+     - 1,305,963
+     - jwg4-release-probe.rst

@@ -178,4 +178,5 @@ Commit ``358fe9b`` holds the nets at the signal pins under dont_touch through th
 placement, which had taken the port buffer of ``rst_n`` out in ``jwg4-grid``. On this placement the repair touched
 no port net: the derivative's placement from the flow with the hold equals the one without it, and its final DEF
 too (SHA-256 without the date line ``47096882...`` in both, built in a second clone and in this run). ``jwg`` runs no
-setup repair in placement.
+setup repair in placement. The later placement probes of ``jwg4-port-buffer`` show the hold at work at the 48 um
+inset of ``jwg4-grid``.

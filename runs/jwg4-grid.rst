@@ -46,6 +46,9 @@ The sign-off run gave SIGNOFF FAIL with 27 checks passed, on the electrical chec
 
 The setup repair that the derivative runs in placement had taken the port buffer of ``rst_n`` out and rebuffered
 the net, so the reset synchronizer's first stage sat on the pin. The earlier layouts kept the buffer by chance.
+(Corrected by the later probes of ``jwg4-port-buffer``: at this floorplan timing-driven global placement had put
+two buffers on ``rst_n`` before the port buffers were inserted, so it had no port buffer, and the setup repair
+removed those two.)
 
 The project's clock slew check failed at the slow corner in both modes:
 
