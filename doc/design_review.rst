@@ -281,9 +281,9 @@ headroom and the clock insertion estimate were recomputed and held. Two faults w
 The sign-off draw of mutants differs at four sources, because the instance names differ. Both testbenches catch
 27 of 30 and 19 of 20 in control logic, and the main testbench alone 25 of 30 (83.3%), under the 85% that a
 release counts. The two clock-gate mutants of the draw are caught only by the internal testbench; in a release
-run, which leaves that testbench out, their proofs found the macros' input pins differing while the units idle,
-and they stayed survivors (run record jwg4-release-probe). These four
-survive, and each was traced through the RTL to no change at the ports. They are arguments, not proofs, since
+run, which leaves that testbench out, their proofs reported an output that differs, and they stayed survivors
+(run record jwg4-release-probe). The four below survive both testbenches, and each was traced through the RTL to
+no change at the ports. They are arguments, not proofs, since
 each proof ran out of time; with the sign-off configuration's patience at 12 instead of 3 they ran under the same
 processor limit and stayed undecided (run record mutants-patience-12):
 

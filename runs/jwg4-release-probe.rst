@@ -20,9 +20,10 @@ DEF equals ``jwg4-closure``'s. A release leaves out the DRC deck's extra rules a
    SIGNOFF FAIL jwg4 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 Without the internal testbench, which a release does not count, the two clock-gate mutants 6 and 23 become
-survivors. Their proofs found an output that differs in the first frame ("Networks are not equivalent"): the
-proofs cut the macros out, so a macro's input pins count as outputs, and a sequencer clocked while idle moves
-those pins. Whether that is all they change (a RAM's pins while idle, which the sign-off command sets aside) was
-not decided. The control draw passed (19 of 20, 85% by the main testbench alone). Every other check passed
+survivors. Their proofs found an output that differs in the first frame ("Networks are not equivalent"). The
+proofs cut the macros out, so a macro's input pins count as outputs, and a unit clocked while idle may move them;
+which output differed was not read from the proof. The sign-off command sets aside a survivor whose only change
+is a RAM's pins while idle, but it did not set these two aside, and its report does not say whether that
+analysis ran to an end. The control draw passed (19 of 20, 85% by the main testbench alone). Every other check passed
 under the release bars, the record check on the rows of ``jwg4-closure`` among them. A release of ``jwg4`` needs
 one more of these five caught by the main testbench, which only sees the ports.
