@@ -279,3 +279,14 @@ standard-cell area in um2 without macros.
      - 0 (DRC without the extra rules; LVS clean)
      - 1,305,963
      - jwg4-release-probe.rst
+   * - signoff-both-3
+     - 40f0b7b
+     - clean checkout, ``make signoff`` of both levels after the port buffer step: SIGNOFF PASS for ``jwg`` and
+       ``jwg4`` with the record check, every project check, layouts equal to release 1.1 and ``jwg4-closure``
+     - +0.621 (jwg), +0.902 (jwg4)
+     - 0
+     - +0.100 (jwg), +0.100 (jwg4)
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,061,976 (jwg), 1,305,963 (jwg4)
+     - signoff-both-3.rst
