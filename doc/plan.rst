@@ -1167,7 +1167,8 @@ on the south, snapped to rows and sites):
 Rounded up to whole microns at exactly 1.5:1, the outline is 2,691 x 1,794 um (4,827,654 um2), with a keep-out
 of 761.13 um from x 1,929.87 and y 1,032.87 um. The extra 3 um of height falls inside one row pitch, so the core
 keeps its 460 rows. The design routed at this outline (run jwg4-outline) holds 1,308,670 um2 of cells on
-2,468,800 um2, 53.0%.
+2,468,800 um2, 53.0%. The derivative's limits carry this outline as the goal ``die_area_um2`` at most
+4,827,654 um2.
 
 Columns and regions
 -------------------

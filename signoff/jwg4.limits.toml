@@ -81,3 +81,7 @@ min = 1000
 [[goal]]
 figure = "bench_sat_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 4827654

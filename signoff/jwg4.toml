@@ -77,8 +77,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted and stitched by the layout flow"
-
-# outline recomputed from the first routed design at 53%, held here until the locked limits carry it
-[[goal]]
-figure = "die_area_um2"
-max = 4827654
