@@ -3,6 +3,16 @@ load_stage place
 set_wire_parasitics
 read_constraints
 
+# clock wire parasitics
+# the tree builder prices the nets between its own cells by the clock layers' values, Metal4 and Metal5 as
+# set_layer_rc gives them, and not by set_wire_rc -clock. a level may set these for each corner from the routed
+# extraction (scripts/clock_rc.py), for this stage alone; signal wires keep their own values.
+if {[info exists clock_layer_rc]} {
+  foreach {corner layer resistance capacitance} $clock_layer_rc {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+}
+
 set block [ord::get_db_block]
 
 proc microns {dbu} {

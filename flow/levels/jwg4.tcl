@@ -8,6 +8,18 @@ set die_height 1794.0
 set west_strip 136.0
 set middle_strip 144.0
 
+# clock tree
+# the tree builder prices its nets between tree cells by the clock layers' values, which read 0.086 pF/mm on
+# Metal5 where the routed clock nets extract at 0.144 at the slow corner. these are the routed nets' values per
+# micron of the estimate's length, from the sign-off extraction of jwg4-closure's layout (doc/plan.rst,
+# Four-source derivative): corner, layer, kohm/um, pF/um.
+set clock_layer_rc {
+  slow Metal4 4.95e-04 1.596e-04
+  slow Metal5 5.03e-04 1.632e-04
+  fast Metal4 4.95e-04 1.254e-04
+  fast Metal5 5.03e-04 1.282e-04
+}
+
 # placement
 # setup is repaired before the tree, since the chip generators' 32-bit rate carry and chip enable, which fans out
 # to about a hundred registers, span from the code memory's read registers to the modulators and missed by
@@ -31,10 +43,9 @@ set bus_metal5_vdd 1
 set decap_target 185000.0
 
 # last stage
-# a clock net that reads over 0.22 ns on the extracted wires at the slow corner gets a larger driver, and behind
-# the largest buffer or a trunk buffer repeaters for its late loads. the tree builder aims at the 0.25 ns limit
-# at the registers only, and its nets between buffers reached 0.246 to 0.277 ns in the placements tried.
-set clock_slew_target 0.22
+# the tree as built meets the clock-network slew limit (0.221 ns at the slow corner in run jwg4-clock-rc), so the
+# ECO stage repairs no clock net
+set clock_slew_target 0.0
 
 # hold margin at sign-off's extraction, derived in the plan
 set hold_margin 0.05
