@@ -1286,18 +1286,44 @@ point, 11.32 mV (0.943%), is now at the delay line macro of source 3, north of t
 Clock tree
 ----------
 
-The tree is built as in the block, with the trunk to the nearest clear row south of the die centre. It has 10,409
-sinks, the 34 macro clock pins included. The tree builder aims at the constraints' 0.25 ns on its sinks but not on
-the nets between its own buffers, and its estimate of those nets reads low: in the placement of jwg4-closure a
-``sg13g2_buf_16`` at x 840, y 1,128 um drove six tree buffers up to 1,032 um away, whose far inputs the builder put
-at 0.225 ns and the extracted wires at 0.276 ns. In jwg4-outline the worst such pin was at 0.246 ns, and in the
-layouts tried after jwg4-grid they reached 0.267 to 0.423 ns.
+The tree is built as in the block, with the trunk to the nearest clear row south of the die centre: five
+``sg13g2_buf_16`` at most 250 um apart, north from the pin and then west, on the trunk's double-width rule. It has
+10,409 sinks, the 34 macro clock pins included. The tree builder aims at the constraints' 0.25 ns on its sinks,
+and prices the nets between its own buffers, which carry the long wires, by the Metal4 and Metal5 layer values
+alone (not by the clock wire values of ``set_wire_rc``). Those values, from the OpenROAD platform's correlation,
+put Metal5 at 0.086 pF/mm, where the routed clock nets of jwg4-closure extract at 0.144 pF/mm at the slow corner.
+In that placement a ``sg13g2_buf_16`` at x 840, y 1,128 um drove six tree buffers up to 1,032 um away, whose far
+inputs the builder put at 0.225 ns and the extracted wires at 0.276 ns.
 
-The derivative's ECO stage therefore repairs the clock nets on the extracted wires of the routed layout, to a target
-of 0.22 ns at the slow corner. A net over it first gets the next larger buffer as its driver, up to three times,
-which leaves its extracted wires valid. A net that stays over it behind a ``sg13g2_buf_16`` or a trunk buffer gets
-repeaters: its late loads form groups within 300 um of each other, and each group more than 200 um from the driver
-gets a ``sg13g2_buf_16`` halfway between the driver and the group's centre. Tried on four trees, it left the worst
-pin at 0.216 to 0.232 ns with the skew at 0.29 to 0.51 ns (run record jwg4-closure). In jwg4-closure it made three
-drivers larger and placed four repeaters, and over every sink at the slow corner the insertion delay is 2.280 ns
-and the skew 0.330 ns, against 3.0 and 0.6 ns, with the worst clock-network slew at 0.217 ns.
+Clock wire parasitics. The derivative's tree stage therefore takes, for Metal4 and Metal5 and per corner, the
+values of the routed clock nets between tree cells in the sign-off extraction of jwg4-closure's layout, per micron
+of the estimate's length (run record jwg4-clock-rc; ``scripts/clock_rc.py`` on the routed DEF and slow SPEF,
+``scripts/clock_estimate.tcl`` for the estimated lengths). The routes are 1.138 times the estimated length, and
+the setting is the fitted wire value times that ratio; via resistance is left out of it, since a path to one load
+crosses only its own vias. The fast corner's capacitance is scaled by 0.88 / 1.12, as sign-off scales the
+extraction. Signal wires and the other stages keep their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tree builder before (ohm/um, pF/mm)
+     - Routed, per routed um, slow (ohm/um, pF/mm)
+     - Setting, slow (ohm/um, pF/mm)
+     - Setting, fast capacitance (pF/mm)
+   * - Metal4
+     - 0.631, 0.166
+     - 0.435, 0.140
+     - 0.495, 0.160
+     - 0.125
+   * - Metal5
+     - 0.684, 0.086
+     - 0.442, 0.144
+     - 0.503, 0.163
+     - 0.128
+
+With these values the tree as built meets the limit: 0.221 ns at the slow corner over every clock pin of the final
+layout (0.181 ns typical, 0.153 ns fast), insertion delay 2.382 ns and skew 0.296 ns against 3.0 and 0.6 ns (run
+record jwg4-clock-rc, trial C). The ECO stage's repair of clock nets on the extracted wires, which met the limit
+before at 0.217 ns with larger drivers and four repeaters, is taken out of the derivative's settings. The trunk
+keeps its planned buffers; no net below it needed repeater positions of its own.
