@@ -280,35 +280,59 @@ headroom and the clock insertion estimate were recomputed and held. Two faults w
 
 The sign-off draw of mutants differs at four sources, because the instance names differ. Both testbenches catch
 27 of 30 and 19 of 20 in control logic, and the main testbench alone 25 of 30 (83.3%), under the 85% that a
-release counts. The two clock-gate mutants of the draw are caught only by the internal testbench; in a release
-run, which leaves that testbench out, their proofs reported an output that differs, and they stayed survivors
-(run record jwg4-release-probe). The four below survive both testbenches, and each was traced through the RTL to
-no change at the ports. They are arguments, not proofs, since
-each proof ran out of time; with the sign-off configuration's patience at 12 instead of 3 they ran under the same
-processor limit and stayed undecided (run record mutants-patience-12):
+release counts. The five that the main testbench misses were read from the sign-off command's own proofs: its
+logs, and its proof netlists kept from a run of the mutant check, on which a bounded model check gave each
+trace from the proof's all-zero start (run record jwg4-mutant-traces). None is shown at a port by a sequence that
+the interface specification allows in function, so the main testbench is unchanged and a release of ``jwg4``
+fails its mutant bar (run record release-1.2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 20 34 30 16
 
    * - Mutant
-     - Change inside the block
-     - Why no port sees it
-   * - ``local_error`` of the register bus never reset
-     - The flag keeps its value through a core reset.
-     - The bridge holds its request low during a core reset, so the flag is cleared on the first edge after it.
-   * - ``noise_sample_valid`` in the modulator of source 0 stuck at 1
-     - The modulator takes a noise sample as valid while the noise unit gives none.
-     - The noise filter clears its output whenever its valid flag is low, so the source adds zero either way.
-   * - First stage of the APB reset synchronizer stuck at 1
-     - The APB side leaves reset one ``apb_pclk`` cycle earlier.
-     - The length of a transfer is not specified, and the first transfer after the reset still returns its own
-       data.
-   * - Load condition of ``req_write`` in the register bus lost
-     - The register bus's copy of the write flag is loaded in every cycle, not only with a request, so it holds
-       for one cycle.
-     - Every unit reads the flag only in the cycle right after the request, when it still holds the request's
-       value.
+     - Trace in the proof
+     - Why no port sees it in function
+     - Covered by
+   * - 6: enable of the BIST's clock gate stuck at 1
+     - Frame 0, all inputs 0: only the GATE pin of the cut-out clock-gate cell differs, which the proof counts
+       as an output.
+     - The BIST clock runs while idle, where its registers hold, or while ``mem_allow`` is low, which beside a
+       running BIST happens only in the cycle before a core reset or with ``test_mode`` high (argued).
+     - ``+test=clock_gates`` of the internal testbench; ``signoff/pending`` row ``jwg4:mutants:all``
+   * - 9: ``local_error`` of the register bus never reset
+     - The proof hit its processor limit. A bounded check finds pins of cut-out instances differing in frame 13,
+       with ``test_mode`` toggled in frames 2 to 12.
+     - In function the core reset changes at clk edges; the flag then samples the cleared request, and its one
+       extra cycle reaches a response register held in reset (argued).
+     - none at the ports; survivor
+   * - 12: ``noise_sample_valid`` of source 0 stuck at 1 in the modulator
+     - Undecided after 8 frames; a bounded check finds no output differing in 15 frames.
+     - The noise sample is zero whenever its valid is low, since both registers load from the same valid on the
+       same clock and reset: a one-step induction.
+     - none at the ports; survivor
+   * - 23: test pin of source 0's clock gate stuck at 1
+     - Frame 0, all inputs 0: only the SCE pin of the clock-gate cell differs, against ``scan_en`` held at 0.
+     - A scan-mode change, which the command's own rule sets aside; it did not.
+     - ``+test=clock_gates``; ``signoff/pending`` row ``jwg4:mutants:all`` (``tool:``)
+   * - 24: first stage of the APB reset synchronizer stuck at 1
+     - Proof at its processor limit. A bounded check gives ``apb_pready`` and ``apb_pslverr`` high one frame
+       early, with ``test_mode`` high in frame 0.
+     - The first transfer after an APB reset ends one apb_pclk cycle sooner; the specification (section APB)
+       leaves a transfer's length open, and both meet it.
+     - none at the ports; survivor
+
+The control draw's survivor, the lost load condition of ``req_write`` in the register bus, holds the request's
+value in the one cycle after the request in which every unit reads it, so no port sees it (argued, not proved).
+
+The clock tree of the derivative met the 0.25 ns clock-network slew limit only through the ECO stage's repair
+of clock nets, since the tree builder's estimate of its nets between tree cells read low (0.225 ns where the
+extraction gave 0.276 ns). The cause is the wire values it prices those nets with: the Metal4 and Metal5 layer
+values, Metal5 at 0.086 pF/mm against 0.144 pF/mm extracted at the slow corner, and ``set_wire_rc -clock`` not
+at all. The derivative's tree stage now takes those layers' values from the routed extraction per micron of the
+estimate's length, the tree as built reaches 0.221 ns, and the repair is out of the derivative's flow (run
+records jwg4-clock-rc and release-1.2, ``make clock-slew LEVEL=jwg4``; ``doc/plan.rst``, section Four-source
+derivative).
 
 Mutants with no effect at the ports
 ===================================

@@ -290,3 +290,37 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,061,976 (jwg), 1,305,963 (jwg4)
      - signoff-both-3.rst
+   * - jwg4-mutant-proofs
+     - b3a9404
+     - mutant check of ``jwg4`` with its proof netlists kept, and bounded model checks on them: traces of the five
+       release misses; 6 and 23 differ only on clock-gate pins in frame 0, 9 and 24 only with ``test_mode`` high or
+       as a transfer length, 12 in no output within 15 frames
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - jwg4-mutant-traces.rst
+   * - jwg4-clock-rc
+     - b3a9404
+     - clock wire values of the derivative's tree stage from the routed extraction: three trials from the same
+       placement; the tree as built reaches 0.221 ns at the slow corner without clock-net repair (trial C, kept)
+     - +0.893
+     - 0
+     - +0.102
+     - not read; 0 router violations
+     - not run (slack, electrical, clocks, IR, power and constraints checks passed)
+     - 1,306,308
+     - jwg4-clock-rc.rst
+   * - release-1.2
+     - f48bb39
+     - clean checkout, ``make signoff SIGNOFF_ARGS=--release`` of both levels: SIGNOFF PASS for ``jwg`` (layout
+       equal to release 1.1), SIGNOFF FAIL for ``jwg4`` on the mutant bar alone; every project check passed
+     - +0.621 (jwg), +0.893 (jwg4)
+     - 0
+     - +0.100 (jwg), +0.102 (jwg4)
+     - not read; 0 router violations
+     - 0 (DRC and LVS clean)
+     - 1,061,976 (jwg), 1,306,308 (jwg4)
+     - release-1.2.rst
