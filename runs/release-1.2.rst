@@ -86,3 +86,22 @@ The project checks that ran on each level, all passing: clock-check, clock-slew 
 scan-check, xcheck, ir-map, check-floorplan, check-routed, check-keepout, check-abstract, check-abstract-fault
 (both faulty abstracts refused), buffer-classes, liberty-check, liberty-check-fault (the shifted view refused)
 and macro-access.
+
+Ordinary run of the derivative on the same build
+------------------------------------------------
+
+After the release run, ``signoff run signoff/jwg4.toml -j 12 -D build=build/jwg4`` on the same build folder of
+the same clone, without the release bars, so that the internal testbench counts for mutants and the DRC deck runs
+its extra rules (31 minutes): **SIGNOFF PASS** for ``jwg4``, 30 checks, the record check included. Its mutant
+check passed with the note "nothing fails under the pending row jwg4:mutants:all in signoff 1.6d: remove the row
+if its fault is mended", and DRC with the extra rules passed in 1,842 s.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 431 s
+           note: nothing fails under the pending row jwg4:mutants:all in signoff 1.6d: remove the row if its fault is mended
+   PASS  drc          3 of 3 items passed, 1842 s
+   SIGNOFF PASS jwg4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Continuous integration, ``.ci/run`` in a clean clone of commit ``968d6e0`` with an empty HOME: 12 passed, 0
+failed, 496 s.
