@@ -277,14 +277,30 @@ headroom and the clock insertion estimate were recomputed and held. Two faults w
      - Both testbenches pass every run of both levels. A ``jwg4`` built at three sources failed all twelve runs
        (ID reads 4a570301, expected 4a570401), and the floorplan check failed a ten-macro layout under ``jwg4``
        (run record jwg4-floorplan).
+   * - 4.3
+     - The end of the APB reset was not specified to the edge. The interface specification gave the core reset
+       to the cycle but the APB reset only as "while the APB side is in reset", and left a transfer's length
+       open. A reset synchronizer that has lost a stage (mutant 24 of ``jwg4``, its first stage stuck at 1)
+       releases the APB side one apb_pclk edge early, so the first transfer after the release completes one
+       edge sooner, and no test could tell.
+     - moderate
+     - The interface specification, section Resets, subsection APB reset, gives the edge: with ``apb_presetn``
+       first sampled high at edge p, the APB side is out of reset from edge p+2, and a transfer sampled at
+       edge s is taken at t = max(s, p+2). It completes at t+1 with PSLVERR while the bridge sees a core
+       reset, and at t+6 or t+7 with the core running. The specification, section Resets, derives the edges
+       from the RTL. The design is unchanged.
+     - ``+test=reset_apb``: 80 APB resets from eight phases against clk, with the core running and with
+       ``rst_n`` low, and a transfer sampled at each edge from p-1 to p+3, checked on the completing edge.
+       It fails on mutant 24 of ``jwg4`` (completion at p+7 and p+2) and passes on both levels (run record
+       release-1.3).
 
-The sign-off draw of mutants differs at four sources, because the instance names differ. Both testbenches catch
-27 of 30 and 19 of 20 in control logic, and the main testbench alone 25 of 30 (83.3%), under the 85% that a
-release counts. The five that the main testbench misses were read from the sign-off command's own proofs: its
-logs, and its proof netlists kept from a run of the mutant check, on which a bounded model check gave each
-trace from the proof's all-zero start (run record jwg4-mutant-traces). None is shown at a port by a sequence that
-the interface specification allows in function, so the main testbench is unchanged and a release of ``jwg4``
-fails its mutant bar (run record release-1.2).
+The sign-off draw of mutants differs at four sources, because the instance names differ. Up to release 1.2 both
+testbenches caught 27 of 30 and 19 of 20 in control logic, and the main testbench alone 25 of 30 (83.3%), under
+the 85% that a release counts. The five that the main testbench missed were read from the sign-off command's own
+proofs: its logs, and its proof netlists kept from a run of the mutant check, on which a bounded model check gave
+each trace from the proof's all-zero start (run record jwg4-mutant-traces). Mutant 24 showed the gap of finding
+4.3. With the APB reset's edges specified and checked, the main testbench catches it, and 26 of 30 (86.7%); both
+testbenches catch 28 of 30. The other four stay as below.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +315,7 @@ fails its mutant bar (run record release-1.2).
        as an output.
      - The BIST clock runs while idle, where its registers hold, or while ``mem_allow`` is low, which beside a
        running BIST happens only in the cycle before a core reset or with ``test_mode`` high (argued).
-     - ``+test=clock_gates`` of the internal testbench; ``signoff/pending`` row ``jwg4:mutants:all``
+     - ``+test=clock_gates`` of the internal testbench
    * - 9: ``local_error`` of the register bus never reset
      - The proof hit its processor limit. A bounded check finds pins of cut-out instances differing in frame 13,
        with ``test_mode`` toggled in frames 2 to 12.
@@ -314,13 +330,13 @@ fails its mutant bar (run record release-1.2).
    * - 23: test pin of source 0's clock gate stuck at 1
      - Frame 0, all inputs 0: only the SCE pin of the clock-gate cell differs, against ``scan_en`` held at 0.
      - A scan-mode change, which the command's own rule sets aside; it did not.
-     - ``+test=clock_gates``; ``signoff/pending`` row ``jwg4:mutants:all`` (``tool:``)
+     - ``+test=clock_gates`` of the internal testbench
    * - 24: first stage of the APB reset synchronizer stuck at 1
      - Proof at its processor limit. A bounded check gives ``apb_pready`` and ``apb_pslverr`` high one frame
        early, with ``test_mode`` high in frame 0.
-     - The first transfer after an APB reset ends one apb_pclk cycle sooner; the specification (section APB)
-       leaves a transfer's length open, and both meet it.
-     - none at the ports; survivor
+     - Seen at the ports since finding 4.3: the first transfer after an APB reset completes one apb_pclk edge
+       before the edge that the interface specification now gives.
+     - ``+test=reset_apb``; caught
 
 The control draw's survivor, the lost load condition of ``req_write`` in the register bus, holds the request's
 value in the one cycle after the request in which every unit reads it, so no port sees it (argued, not proved).

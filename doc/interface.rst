@@ -231,7 +231,8 @@ APB
 
 The slave follows APB4 with wait states. ``apb_pready`` stays low until the core has answered, so a
 transfer takes a number of apb_pclk cycles that depends on the clock phases. Only the order and the
-outcome of transfers are specified, never their length.
+outcome of transfers are specified, and their length only at the end of an APB reset (section
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -715,18 +716,42 @@ setup phase starts four or more periods after ``rst_n`` rises is served normally
 APB reset
 ---------
 
-``apb_presetn`` must stay low for at least 16 apb_pclk cycles. While the APB side is in reset,
-``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are zero. The core keeps running with its
-configuration, and the DAC stream is unchanged. A request that reached the core before the reset is
-carried out there in full and its response is dropped, and a transfer that had not reached it has
-no effect. After the release the first transfer, even one in the first cycle, completes with its own
-response.
+``apb_presetn`` must stay low for at least 16 apb_pclk cycles. It acts as soon as it falls, with no
+clock edge, and while the APB side is in reset ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+are zero. The core keeps running with its configuration, and the DAC stream is unchanged. A request
+that reached the core before the reset is carried out there in full and its response is dropped, and
+a transfer that had not reached it has no effect.
+
+Let ``apb_presetn`` be first sampled high at apb_pclk edge p. The APB side is in reset up to and
+including edge p+1, and out of reset from edge p+2, the first edge at which it samples ``apb_psel``.
+A transfer whose setup phase is sampled at edge s is taken at edge t = max(s, p+2). Every transfer
+whose setup phase falls before edge p+2 is therefore taken at edge p+2, from one in the first cycle
+after the release to one begun while ``apb_presetn`` was low and held since. ``apb_pready`` is low at
+every edge from p to the one before the transfer completes, and the transfer completes with its own
+response:
+
+* While the bridge's view of the core reset is set (section Core reset), the transfer completes at
+  edge t+1 with PSLVERR and zero read data. With ``rst_n`` held low, a transfer whose setup phase is
+  sampled at or before edge p+2 completes at edge p+3, whatever the phase of clk: no clock crossing
+  is involved.
+* With the core running, the transfer passes through the clk domain like any other. At the clock
+  frequencies of section Ports, a transfer to a register, or to an address in the window of no
+  source, completes at edge t+6, or at edge t+7 when one of the bridge's synchronizers resolves late.
+  The length depends on the phase of clk against apb_pclk only through that one edge. A transfer
+  whose setup phase falls before edge p+2 thus has ``apb_pready`` low at edges p to p+7 and completes
+  at edge p+8 or p+9. A table transfer completes at edge t+6 or later, as its table access allows
+  (section APB). At any clk frequency no transfer completes before edge t+4.
+
+These edges hold in the functional mode, ``test_mode`` low, which is the only mode in which transfers
+are specified. With ``test_mode`` high the synchronizer is bypassed for scan test, and the APB side
+leaves reset as ``apb_presetn`` rises, from edge p.
 
 Both resets
 -----------
 
 The resets can be asserted together or in any order. The APB side shows its own reset while
-``apb_presetn`` is low, and otherwise answers as for a core reset. After both have ended the first
+``apb_presetn`` is low, and otherwise answers as for a core reset. An APB reset that ends while
+``rst_n`` is low ends as in the first case of section APB reset. After both have ended the first
 transfer is served as after the later of the two.
 
 Software sequence

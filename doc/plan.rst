@@ -415,6 +415,33 @@ configuration. The bridge's held address, write data, strobes and write flag hav
 request that has reached the core completes there on stable data while the APB side is in reset. Its
 response is dropped, and the bridge starts from an idle handshake.
 
+Let ``apb_presetn`` be first sampled high at edge p. The synchronizer's first stage takes 1 at edge
+p and its second at edge p+1, which ends the clear after that edge, so the bridge's state machine
+first acts at edge p+2. An APB master holds ``apb_psel`` until its transfer completes, and the idle
+state machine starts a transfer on ``apb_psel`` alone, so a transfer whose setup phase was sampled
+at an earlier edge is taken at edge p+2. A transfer sampled at edge s is taken at t = max(s, p+2).
+
+While ``core_in_reset`` is set, the state machine sets ``apb_pready`` and ``apb_pslverr`` at edge t,
+and the transfer completes at edge t+1. Only apb_pclk flip-flops take part.
+
+With the core running, the state machine raises its request after edge t. Let c1 be the first clk
+edge after that. The request synchronizer passes it at c2, the bridge issues it at c3, the register
+bus registers it at c4, the unit answers at c5, the bus registers the answer at c6 and the bridge
+raises its acknowledge at c7. An address in the window of no source is answered by the bus itself at
+c4, one edge sooner. c1 falls up to one clk period (8.51 ns) after edge t, so the acknowledge rises
+51.1 to 59.6 ns after edge t for a register (42.6 to 51.1 ns), after edge t+2 (40 ns) and before
+edge t+3 (60 ns). The acknowledge synchronizer takes it at edge t+3 and passes it at t+4, the state
+machine sets ``apb_pready`` at t+5, and the transfer completes at edge t+6. The acknowledge can rise
+as little as 0.4 ns before edge t+3, so a synchronizer that resolves late, on either side of the
+handshake, moves the completion to t+7. Nothing moves it earlier: even at an unbounded clk frequency
+the acknowledge rises after edge t, and the transfer completes at t+4 at the soonest. A table access
+adds the unit's own cycles between c4 and c5. Without its first stage the synchronizer would release
+one edge sooner, and each of these completions would come one edge earlier.
+
+The interface specification, section Resets, gives these edges at the ports. With ``test_mode`` high
+the synchronizer is bypassed, so that scan can control the APB side's clear, and the state machine
+acts from edge p.
+
 Minimum lengths
 ---------------
 

@@ -64,9 +64,15 @@ class jwg_bench;
     seen_data = pins.dac_tdata;
   endfunction
 
+  // time of the last two rising clk edges, for the phase of an apb_pclk edge against clk
+  realtime clk_edge_time = 0.0;
+  realtime clk_period_seen = 0.0;
+
   function void clock_edge();
     bit model_valid;
     bit [31:0] model_data;
+    clk_period_seen = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
     model.cycle(pins.rst_n, pins.sat_tvalid, pins.sat_tdata, pins.epoch, model_valid, model_data);
     if (cycle >= compare_from && (model_valid != seen_valid || model_data != seen_data)) begin
       mismatches++;
@@ -956,6 +962,146 @@ class jwg_bench;
     read_check(sine_addr(2, 1), 32'h5555_AAAA);
   endtask
 
+  // APB reset release, interface specification section Resets, subsection APB reset. Edge p is
+  // the first apb_pclk edge at which apb_presetn is sampled high, and a transfer whose setup phase
+  // is sampled at edge s is taken at edge t = max(s, p + 2). While the bridge's view of the core
+  // reset is set, it completes at edge t + 1 with PSLVERR. With the core running, a transfer to a
+  // register or to an address of no source completes at edge t + 6 or t + 7. apb_pready is low at
+  // every edge before the completing one.
+
+  function string edge_name(string base, int n);
+    return (n < 0) ? $sformatf("%s%0d", base, n) : $sformatf("%s+%0d", base, n);
+  endfunction
+
+  // One APB reset of the minimum length, and one transfer whose setup phase is sampled at edge
+  // p + setup, held until it completes. Edges are counted from p. ready_edge is the first edge at
+  // which apb_pready is sampled high, done_edge the one at which the transfer completes, and phase
+  // the time from the last rising clk edge to edge p.
+  task apb_release_transfer(input int setup, input bit write, input logic [15:0] addr,
+                            input logic [31:0] wdata, output int ready_edge, output int done_edge,
+                            output bit error, output logic [31:0] rdata, output realtime phase);
+    ready_edge = 1000;
+    done_edge = 1000;
+    error = 1'b0;
+    rdata = 32'h0;
+    phase = -1.0;
+    @(posedge pins.apb_pclk);
+    #1;
+    pins.apb_presetn = 1'b0;
+    // each pass drives, 1 ns after edge n - 1, the cycle that edge n samples
+    for (int n = -16; n <= 40; n++) begin
+      if (n == 0) pins.apb_presetn = 1'b1;
+      if (n == setup) begin
+        pins.apb_psel = 1'b1;
+        pins.apb_penable = 1'b0;
+        pins.apb_pwrite = write;
+        pins.apb_paddr = addr;
+        pins.apb_pwdata = wdata;
+        pins.apb_pstrb = write ? 4'hF : 4'h0;
+        pins.apb_pprot = 3'(next_random());
+      end
+      if (n == setup + 1) pins.apb_penable = 1'b1;
+      @(negedge pins.apb_pclk);
+      if (pins.apb_pready && ready_edge == 1000) ready_edge = n;
+      if (pins.apb_psel && pins.apb_penable && pins.apb_pready) begin
+        done_edge = n;
+        error = pins.apb_pslverr;
+        rdata = pins.apb_prdata;
+      end
+      @(posedge pins.apb_pclk);
+      if (n == 0) phase = $realtime - clk_edge_time;
+      #1;
+      if (done_edge == n) break;
+    end
+    pins.apb_psel = 1'b0;
+    pins.apb_penable = 1'b0;
+  endtask
+
+  // Transfers with their setup phase sampled from edge p - 1 (during the reset) to edge p + 3 (the
+  // first after the stated edge), each after its own APB reset, from eight phases of edge p against
+  // clk. With core_running at 0, rst_n is held low throughout.
+  task apb_release_sweep(bit core_running);
+    int phase_bins[8] = '{default: 0};
+    int done_count[int];
+    int bins_hit = 0;
+    string what = core_running ? "core running" : "rst_n low";
+    logic [15:0] read_addr = source_reg(1, SRC_FREQ_START);
+    logic [15:0] write_addr = source_reg(1, SRC_CHIRP_RATE);
+
+    if (!core_running) begin
+      clk_wait(1);
+      pins.rst_n = 1'b0;
+      // the bridge's view of the core reset sets within three apb_pclk periods
+      repeat (4) @(posedge pins.apb_pclk);
+    end
+
+    for (int j = 0; j < 8; j++) begin
+      for (int setup = -1; setup <= 3; setup++) begin
+        int kind = (j + setup + 1) % 4;
+        bit write = (kind == 1);
+        logic [15:0] addr;
+        logic [31:0] wdata = 32'hC0DE_0000 + 32'(16 * j + setup + 1);
+        logic [31:0] expected_data = 32'h0;
+        bit expected_error;
+        int ready_edge, done_edge, taken;
+        bit error;
+        logic [31:0] rdata;
+        realtime phase;
+        string where;
+        string operation = "read";
+
+        case (kind)
+          0: addr = read_addr;
+          1: addr = write_addr;
+          2: addr = ID_ADDR;
+          default: addr = source_base(NUM_SOURCES) | 16'h0008;
+        endcase
+        // the model gives the response that the same transfer gets outside any reset
+        expected_error = write ? model.write_error(addr, wdata, 4'hF) : !model.read_expected(addr, expected_data);
+        if (!core_running) begin
+          expected_error = 1'b1;
+          expected_data = 32'h0;
+        end
+        if (write || expected_error) expected_data = 32'h0;
+
+        repeat (j) @(posedge pins.apb_pclk);
+        apb_release_transfer(setup, write, addr, wdata, ready_edge, done_edge, error, rdata, phase);
+        taken = (setup > 2) ? setup : 2;
+        if (write) operation = "write";
+        where = $sformatf("APB reset release, %s, %s %04h with setup phase at edge %s, edge p at %.2f ns after clk",
+                          what, operation, addr, edge_name("p", setup), phase);
+        if (clk_period_seen > 0.0) phase_bins[int'($floor(8.0 * phase / clk_period_seen)) % 8]++;
+        done_count[done_edge - taken]++;
+
+        check(ready_edge == done_edge,
+              $sformatf("%s: apb_pready high at edge %s, completed at edge %s", where, edge_name("p", ready_edge), edge_name("p", done_edge)));
+        if (core_running)
+          check(done_edge == taken + 6 || done_edge == taken + 7,
+                $sformatf("%s: completed at edge %s, expected %s or %s", where, edge_name("p", done_edge), edge_name("p", taken + 6), edge_name("p", taken + 7)));
+        else
+          check(done_edge == taken + 1,
+                $sformatf("%s: completed at edge %s, expected %s", where, edge_name("p", done_edge), edge_name("p", taken + 1)));
+        check(error == expected_error && rdata == expected_data,
+              $sformatf("%s: %s with data %08h, expected %s with data %08h", where, error ? "PSLVERR" : "OKAY", rdata,
+                        expected_error ? "PSLVERR" : "OKAY", expected_data));
+        if (write && !error && done_edge < 1000) note_write(addr, wdata, 4'hF);
+      end
+    end
+
+    foreach (phase_bins[b]) if (phase_bins[b] > 0) bins_hit++;
+    check(bins_hit >= 6, $sformatf("APB reset release, %s: edge p fell in %0d of 8 eighths of the clk period", what, bins_hit));
+    foreach (done_count[d]) $display("APB reset release, %s: %0d transfers completed at edge %s", what, done_count[d], edge_name("t", d));
+
+    if (!core_running) begin
+      clk_wait(1);
+      pins.rst_n = 1'b1;
+      forget_configuration();
+      clk_wait(20);
+    end
+    read_check_shadow(write_addr);
+    read_check_shadow(read_addr);
+  endtask
+
   task run_reset_apb();
     apb_result_t result;
     int duration;
@@ -1035,6 +1181,12 @@ class jwg_bench;
       read_check(waypoint_addr(1, 200, 1'b1), shadow_value(waypoint_addr(1, 200, 1'b1)));
       read_check(source_reg(1, SRC_FREQ_START), shadow_value(source_reg(1, SRC_FREQ_START)));
     end
+    check_status_with_model();
+
+    // the edge from which the APB side is out of reset, with the core running and in core reset
+    apb_release_sweep(1'b1);
+    check_status_with_model();
+    apb_release_sweep(1'b0);
     check_status_with_model();
   endtask
 
