@@ -324,3 +324,15 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,061,976 (jwg), 1,306,308 (jwg4)
      - release-1.2.rst
+   * - release-1.3
+     - 2752acf
+     - clean checkout, ``make signoff SIGNOFF_ARGS=--release`` of both levels after the APB reset's edges were
+       specified and checked: SIGNOFF PASS for ``jwg`` and ``jwg4``, both layouts equal to release 1.2; every
+       project check passed
+     - +0.621 (jwg), +0.893 (jwg4)
+     - 0
+     - +0.100 (jwg), +0.102 (jwg4)
+     - not read; 0 router violations
+     - 0 (DRC and LVS clean)
+     - 1,061,976 (jwg), 1,306,308 (jwg4)
+     - release-1.3.rst

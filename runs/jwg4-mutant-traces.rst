@@ -108,3 +108,16 @@ of that kind and passes the check with the note "nothing fails under the pending
 1.6d: remove the row if its fault is mended" (a run of ``--only mutants`` with the row in place, commit
 ``b3a9404`` and this row). At a release nothing may be open, so the row does not lift the verdict; it records
 the cause.
+
+Later: mutant 24 at the ports
+-----------------------------
+
+Mutant 24's trace is a fault class, a reset synchronizer that has lost a stage, which the main testbench missed
+because the interface specification gave no edge for the end of the APB reset. The specification now gives it
+(section Resets, subsection APB reset), and ``+test=reset_apb`` checks each transfer after 80 APB resets on its
+completing edge. In run ``release-1.3`` (commit ``2752acf``) that run catches mutant 24; the mutant's repeat
+file reports the first transfer after the release completing at edge p+7 where p+8 or p+9 is specified (core
+running) and at p+2 where p+3 is (``rst_n`` low). The main testbench then catches
+26 of 30 (86.7%), and nothing fails under the row ``jwg4:mutants:all`` in any run, so the row is out of
+``signoff/pending``. Mutants 6 and 23 remain survivors of the command's proofs that only the internal testbench
+catches, and 9 and 12 survivors of both; the traces above stand for them (run record release-1.3).
