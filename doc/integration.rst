@@ -54,7 +54,10 @@ Resets
 
 Both resets are active low and asynchronous at the pins. They can be asserted together or in any
 order. ``rst_n`` clears the core, configuration included, and keeps the table contents.
-``apb_presetn`` clears only the APB side, and the core keeps running. Each reset pin reaches only
+``apb_presetn`` clears only the APB side, and the core keeps running. With ``apb_presetn`` first
+sampled high at apb_pclk edge p, the APB side is out of reset from edge p+2, and a transfer held
+across the release completes at edge p+3 with PSLVERR while the core is in reset, or, for a
+register, at edge p+8 or p+9 with the core running (interface specification, section Resets). Each reset pin reaches only
 synchronizer flip-flops, and the path from the pin to them is held to 8.5 ns with no hold
 requirement. In shift mode both resets must be held high.
 
