@@ -93,6 +93,10 @@ lost stage does not move. On the design, in this run's bench check, both levels 
    APB reset release, rst_n low: 40 transfers completed at edge t+1
    BENCH PASS
 
+Zero-delay simulation at the specified clock periods gives t+6 for all 40 transfers with the core running, at
+every phase. The other half of the specified bound, t+7 when a synchronizer resolves late, and the bound of t+4
+at any clk frequency are derived from the RTL in the specification, section Resets, and are not shown by a run.
+
 The same check catches none of the block's survivors: 12, 22 and 23 of ``jwg`` survive as in release 1.2. The
 run's check that edge p fell in at least six of the eight eighths of the clk period was seen to fail once, on a
 run of ``+test=reset_apb`` of ``jwg`` with ``+period_ns=10.0``, where apb_pclk is exactly twice the clk period and
@@ -146,3 +150,6 @@ The project checks that ran on each level, all passing: clock-check, clock-slew 
 scan-check, xcheck, ir-map, check-floorplan, check-routed, check-keepout, check-abstract, check-abstract-fault
 (both faulty abstracts refused), buffer-classes, liberty-check, liberty-check-fault (the shifted view refused)
 and macro-access.
+
+Continuous integration, ``.ci/run`` in a clean clone of commit ``c201c83`` with an empty HOME: 12 passed, 0
+failed, 477 s.
