@@ -12,29 +12,45 @@ THREADS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 # levels
-# the block at three sources, and its derivative, a wrapper that sets four
-LEVELS := jwg jwg4
+# the block at three sources and its derivative, a wrapper that sets four, and on each of them the functional
+# ECO 1, made on that level's final database
+BASE_LEVELS := jwg jwg4
+ECO_LEVELS := jwg_eco1 jwg4_eco1
+LEVELS := $(BASE_LEVELS) $(ECO_LEVELS)
 LEVEL ?= jwg
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is '$(LEVEL)', not one of $(LEVELS))
 endif
 BUILD := build/$(LEVEL)
+BASE_LEVEL_jwg_eco1 := jwg
+BASE_LEVEL_jwg4_eco1 := jwg4
+BASE_LEVEL := $(or $(BASE_LEVEL_$(LEVEL)),$(LEVEL))
+ECO_jwg_eco1 := eco1
+ECO_jwg4_eco1 := eco1
+ECO := $(ECO_$(LEVEL))
+TOP := $(BASE_LEVEL)
 NUM_SOURCES_jwg := 3
 NUM_SOURCES_jwg4 := 4
-NUM_SOURCES := $(NUM_SOURCES_$(LEVEL))
+NUM_SOURCES := $(NUM_SOURCES_$(BASE_LEVEL))
 LEVEL_PARAMETERS_jwg := NUM_SOURCES=3
-LEVEL_PARAMETERS := $(LEVEL_PARAMETERS_$(LEVEL))
+LEVEL_PARAMETERS := $(LEVEL_PARAMETERS_$(BASE_LEVEL))
+# an ECO level reads the patched copy of the frozen sources under its build folder
+SOURCE_DIR := $(if $(ECO),$(BUILD)/src/,)
+RTL_LIST := $(SOURCE_DIR)rtl/files.f
 LEVEL_RTL_jwg4 := rtl/jwg4.sv
-LEVEL_RTL := $(LEVEL_RTL_$(LEVEL))
+LEVEL_RTL := $(addprefix $(SOURCE_DIR),$(LEVEL_RTL_$(BASE_LEVEL)))
 DESIGN_FILE_jwg := design.json
 DESIGN_FILE_jwg4 := designs/jwg4.json
+DESIGN_FILE_jwg_eco1 := designs/jwg_eco1.json
+DESIGN_FILE_jwg4_eco1 := designs/jwg4_eco1.json
 DESIGN_FILE := $(DESIGN_FILE_$(LEVEL))
-LEVEL_DEFINES := -DJWG_TOP=$(LEVEL) -DJWG_SOURCES=$(NUM_SOURCES)
+LEVEL_DEFINES := -DJWG_TOP=$(TOP) -DJWG_SOURCES=$(NUM_SOURCES)
 export FLOW_LEVEL := $(LEVEL)
 
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include eco/eco.mk
 include scripts/liberty.mk
 include tools/xcheck.mk
 include tools/scan.mk
@@ -42,20 +58,23 @@ include tools/access.mk
 
 .PHONY: bench early check-floorplan ci ci-bench ci-flow ci-xcheck ci-equiv ci-early ci-floorplan signoff signoff-level clean
 
-bench:
+bench: $(if $(ECO),eco-sources)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench
 
 clean:
 	rm -rf $(BUILD) build/signoff
 
-# continuous integration, both levels
+# continuous integration, every level
+# an ECO level has no flow of its own before its base level's final database, so it runs the testbench groups only
 CI_STEPS := bench xcheck flow equiv early floorplan
+CI_ECO_STEPS := bench
 
 ci:
 	@passed=0; failed=0; \
 	for level in $(LEVELS); do \
 	  mkdir -p build/$$level/ci; \
-	  for step in $(CI_STEPS); do \
+	  case " $(ECO_LEVELS) " in *" $$level "*) steps="$(CI_ECO_STEPS)";; *) steps="$(CI_STEPS)";; esac; \
+	  for step in $$steps; do \
 	    log=build/$$level/ci/$$step.log; \
 	    if $(MAKE) --no-print-directory LEVEL=$$level ci-$$step > $$log 2>&1; then \
 	      passed=$$((passed + 1)); echo "ci: $$level $$step passed"; \
@@ -70,7 +89,7 @@ ci-equiv: equiv
 ci-early: early
 ci-floorplan: check-floorplan
 
-ci-bench:
+ci-bench: $(if $(ECO),eco-sources)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
 
 ci-flow: place
@@ -82,6 +101,8 @@ early: $(BUILD)/place.def
 # the layout view holds too many shades for a small PNG, so the picture is reduced to 48 colours
 DOC_DIR_jwg := doc
 DOC_DIR_jwg4 := doc/jwg4
+DOC_DIR_jwg_eco1 := doc/eco1
+DOC_DIR_jwg4_eco1 := doc/eco1/jwg4
 DOC_DIR := $(DOC_DIR_$(LEVEL))
 PICTURE_FILE := $(DOC_DIR)/layout.png
 
@@ -103,7 +124,7 @@ SIGNOFF_ARGS ?=
 IR_LIMIT_jwg := 1.66
 IR_LIMIT_jwg4 := 1.0
 ir-map:
-	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir $(DOC_DIR)/ir --supply 1.2 --limit $(IR_LIMIT_$(LEVEL)) \
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir $(DOC_DIR)/ir --supply 1.2 --limit $(IR_LIMIT_$(BASE_LEVEL)) \
 	  --layout $(FINAL_DIR)/$(LEVEL).final.def
 
 # whole sign-off from committed files: every stage to GDS and the hand-off views, the sign-off command, then the
@@ -111,6 +132,7 @@ ir-map:
 SIGNOFF_CHECKS = clock-check clock-slew scan-check xcheck ir-map check-floorplan check-routed check-keepout \
   check-abstract check-abstract-fault buffer-classes liberty-check liberty-check-fault macro-access
 
+# the base levels come first, because each ECO level starts from its base level's final database
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
@@ -118,7 +140,8 @@ signoff:
 	done; exit $$status
 
 signoff-level:
-	$(MAKE) --no-print-directory final THREADS=$(THREADS)
+	$(if $(ECO),$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) final THREADS=$(THREADS))
+	$(MAKE) --no-print-directory $(if $(ECO),eco-sources synth) final THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/$(LEVEL).toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -1,4 +1,4 @@
-NETLIST = $(BUILD)/synth/$(LEVEL).synth.v
+NETLIST = $(BUILD)/synth/$(TOP).synth.v
 SDC_FILE = constraints/jwg.sdc
 OPENROAD = openroad -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD)
@@ -45,8 +45,11 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_SUPPLY=$(PICTURE_SUPPLY) \
 	  $(PICTURE) flow/picture.tcl > $(BUILD)/logs/$*_picture.log 2>&1
 
-check-floorplan: $(BUILD)/place.odb
-	CHECK_DEF=$(BUILD)/place.def CHECK_CHAINS=$(BUILD)/scan_chains.tsv \
+# an ECO level has no placement stage, so its check reads the final layout
+FLOORPLAN_DEF = $(if $(ECO),$(BUILD)/final/$(LEVEL).final.def,$(BUILD)/place.def)
+check-floorplan: $(if $(ECO),$(BUILD)/final/$(LEVEL).final.def,$(BUILD)/place.odb)
+	@mkdir -p $(BUILD)/reports
+	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_CHAINS=$(BUILD)/scan_chains.tsv \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan.txt; \
 	  exit $${PIPESTATUS[0]}
 
@@ -79,7 +82,9 @@ final: $(addprefix $(FINAL_DIR)/,$(FINAL_VIEWS))
 
 $(BUILD)/cts.sum: FORCE | $(BUILD)/place.odb
 $(BUILD)/route.sum: FORCE | $(BUILD)/cts.odb
+ifeq ($(ECO),)
 $(BUILD)/eco.sum: FORCE | $(BUILD)/route.odb $(ECO_SPEF)
+endif
 $(BUILD)/final.sum: FORCE | $(BUILD)/eco.odb
 
 $(BUILD)/cts.png $(BUILD)/route.png: PICTURE_SUPPLY = 0
@@ -128,7 +133,7 @@ $(FINAL_DIR)/$(LEVEL).sdc: $(FINAL_DIR)/$(LEVEL).func.sdc
 	cp $< $@
 
 $(FINAL_DIR)/$(LEVEL).final.gds: $(FINAL_DIR)/$(LEVEL).final.def flow/merge_gds.py
-	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/gds.time klayout -zz -rd design=$(LEVEL) -rd def_file=$< \
+	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/gds.time klayout -zz -rd design=$(TOP) -rd def_file=$< \
 	  -rd gds_file=$@ -r flow/merge_gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 	@cat $(BUILD)/logs/gds.time
 
@@ -152,7 +157,7 @@ $(CLOCK_SLEW_RUNS): clock-slew-%: $(FINAL_DIR)/$(LEVEL).final.def $(FINAL_CORNER
 	status=$$?; grep -E '^(clock slew|FAIL|pass)' $(BUILD)/reports/clock_slew_$*.txt; exit $$status
 
 # buffers and inverters that the flow added, by the net they serve, after placement, routing and the last stage
-BUFFER_STAGES := place route final
+BUFFER_STAGES := $(if $(ECO),final,place route final)
 
 .PHONY: buffer-classes
 buffer-classes: $(FINAL_DIR)/$(LEVEL).final.def

@@ -7,8 +7,8 @@ build = "build/jwg4_eco1"
 
 [files]
 synth = "$build/synth/jwg4.synth.v"
-def = "$build/final/jwg4.final.def"
-gds = "$build/final/jwg4.final.gds"
+def = "$build/final/jwg4_eco1.final.def"
+gds = "$build/final/jwg4_eco1.final.gds"
 
 [[allow]]
 what = "unread_input"
@@ -77,3 +77,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted and stitched by the layout flow"
+
+# functional ECO 1 on the base level's final layout
+[frozen]
+start = "build/jwg4/final/jwg4.final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
