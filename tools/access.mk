@@ -1,7 +1,7 @@
 # macro port activity in the power window of the virus run, counted by a monitor bound to the macros
 ACCESS_DIR := $(BUILD)/macro_access
 ACCESS_LOG := $(ACCESS_DIR)/macro_access.log
-ACCESS_MONITOR := tests/cases/jwg_macro_access.sv
+ACCESS_MONITOR := $(SOURCE_DIR)tests/cases/jwg_macro_access.sv
 ACCESS_TEST ?= virus
 ACCESS_ARGS ?=
 ACCESS_PERIOD ?= 8.51

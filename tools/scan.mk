@@ -3,8 +3,8 @@ SCAN_DIR := $(BUILD)/scan_check
 SCAN_LOG := $(SCAN_DIR)/scan_check.log
 SCAN_NETLIST ?= $(BUILD)/final/$(LEVEL).final.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.tsv
-SCAN_BENCH := tests/cases/jwg_scan_tb.sv
-SCAN_GATE_MODEL := tests/cases/sg13g2_slgcp_1.v
+SCAN_BENCH := $(SOURCE_DIR)tests/cases/jwg_scan_tb.sv
+SCAN_GATE_MODEL := $(SOURCE_DIR)tests/cases/sg13g2_slgcp_1.v
 SCAN_THREADS ?= 4
 SCAN_TIMEOUT ?= 900
 

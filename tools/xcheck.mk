@@ -1,7 +1,7 @@
 # four-state reset check on the RTL
 XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_LOG := $(XCHECK_DIR)/xcheck.log
-XCHECK_BENCH := tests/cases/jwg_xcheck_tb.sv
+XCHECK_BENCH := $(SOURCE_DIR)tests/cases/jwg_xcheck_tb.sv
 XCHECK_SEED ?= 1
 
 XCHECK_SRAM = $(KIT_REF)/sg13g2_sram/verilog
