@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=virus",
       "+test=bist",
-      "+test=reset_core",
+      "+test=sat_clip,reset_core",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_random +seed=7",

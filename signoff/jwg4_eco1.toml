@@ -37,7 +37,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 top = "jwg_internal_tb"
 files = ["$build/src/model/jwg_model_pkg.sv", "$build/src/tb/jwg_tb_pkg.sv", "$build/src/tb/jwg_tb_if.sv", "$build/src/tb/jwg_bench_pkg.sv",
          "$build/src/tests/cases/jwg_internal_tb.sv"]
-plusargs = ["+test=bist_bridge", "+test=clock_gates"]
+plusargs = ["+test=bist_bridge", "+test=clock_gates", "+test=sat_clip"]
 defines = { JWG_TOP = "jwg4", JWG_SOURCES = "4" }
 
 [[mode]]
@@ -82,3 +82,29 @@ reason = "scan flip-flops and chains are inserted and stitched by the layout flo
 [frozen]
 start = "build/jwg4/final/jwg4.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_jwg.u_summer.sat_clip_set$_DFF_PP0_", "u_jwg.u_global_regs.sat_clip$_DFFE_PP0P_"]
+reason = "the two registers of the patch are new clk sinks, each on a clk leaf that had fewer than eight loads within 60 um of it"
+
+# the patch's own bounds
+
+# 25 cells of the patch (the clip detect, the flag with its clear, the STATUS and ID read path and the two
+# registers) and at most one leaf buffer on each of the clock, reset and scan enable trees
+[[goal]]
+figure = "cells_added"
+max = 28
+
+# the patch only adds cells
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# every base cell keeps its place, and the new cells go into free sites
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the nets whose pins the patch changes, 27 new and 40 of the base layout, which the ECO script lists; only
+# these are routed, with every other net held
+[[goal]]
+figure = "nets_rerouted"
+max = 67

@@ -37,7 +37,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 top = "jwg_internal_tb"
 files = ["$build/src/model/jwg_model_pkg.sv", "$build/src/tb/jwg_tb_pkg.sv", "$build/src/tb/jwg_tb_if.sv", "$build/src/tb/jwg_bench_pkg.sv",
          "$build/src/tests/cases/jwg_internal_tb.sv"]
-plusargs = ["+test=bist_bridge", "+test=clock_gates"]
+plusargs = ["+test=bist_bridge", "+test=clock_gates", "+test=sat_clip"]
 defines = { JWG_TOP = "jwg", JWG_SOURCES = "3" }
 
 [[mode]]
@@ -82,3 +82,29 @@ reason = "scan flip-flops and chains are inserted and stitched by the layout flo
 [frozen]
 start = "build/jwg/final/jwg.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_summer.sat_clip_set$_DFF_PP0_", "u_global_regs.sat_clip$_DFFE_PP0P_", "clkbuf_leaf_eco1"]
+reason = "the two registers of the patch are new clk sinks, and clkbuf_leaf_eco1 is the leaf buffer that clocks them, because no clk leaf with fewer than eight loads lies within 60 um of them"
+
+# the patch's own bounds
+
+# 25 cells of the patch (the clip detect, the flag with its clear, the STATUS and ID read path and the two
+# registers) and at most one leaf buffer on each of the clock, reset and scan enable trees
+[[goal]]
+figure = "cells_added"
+max = 28
+
+# the patch only adds cells
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# every base cell keeps its place, and the new cells go into free sites
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the nets whose pins the patch changes, 28 new and 39 of the base layout, which the ECO script lists; only
+# these are routed, with every other net held
+[[goal]]
+figure = "nets_rerouted"
+max = 67
