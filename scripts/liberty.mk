@@ -33,7 +33,7 @@ $(LIBERTY_WORK)/block_$(1)_$(2).tsv: $(FINAL_DIR)/$(LEVEL).final.def $(FINAL_DIR
 $(LIBERTY_WORK)/view_$(1)_$(2).tsv: $(FINAL_DIR)/$(LEVEL)_$(1)_$(2).lib $(FINAL_DIR)/$(LEVEL).lef $(SDC_FILE) \
     scripts/liberty_check.tcl
 	@mkdir -p $(LIBERTY_WORK)
-	@LIBERTY_SIDE=view LIBERTY_MODE=$(1) LIBERTY_CORNER=$(2) LIBERTY_SDC=$(SDC_FILE) \
+	@LIBERTY_SIDE=view LIBERTY_MODE=$(1) LIBERTY_CORNER=$(2) LIBERTY_SDC=$(SDC_FILE) LIBERTY_CELL=$(TOP) \
 	  LIBERTY_VIEW=$(FINAL_DIR)/$(LEVEL)_$(1)_$(2).lib LIBERTY_LEF=$(FINAL_DIR)/$(LEVEL).lef LIBERTY_TABLE=$$@ \
 	  LIBERTY_THREADS=$(LIBERTY_THREADS) $(LIBERTY_TIMER) > $(LIBERTY_WORK)/view_$(1)_$(2).log 2>&1 \
 	  || { tail -n 3 $(LIBERTY_WORK)/view_$(1)_$(2).log; exit 1; }
@@ -60,7 +60,7 @@ liberty-check-fault: $(LIBERTY_WORK)/block_func_slow.tsv $(LIBERTY_WORK)/view_fu
 	  --pin epoch --timing-type setup_rising --shift 0.3
 	@if cmp -s $(LIBERTY_FAULT_VIEW) $(LIBERTY_FAULT)/$(LEVEL)_func_slow.lib; then \
 	  echo "liberty-check-fault: the view is unchanged"; exit 1; fi
-	@LIBERTY_SIDE=view LIBERTY_MODE=func LIBERTY_CORNER=slow LIBERTY_SDC=$(SDC_FILE) \
+	@LIBERTY_SIDE=view LIBERTY_MODE=func LIBERTY_CORNER=slow LIBERTY_SDC=$(SDC_FILE) LIBERTY_CELL=$(TOP) \
 	  LIBERTY_VIEW=$(LIBERTY_FAULT)/$(LEVEL)_func_slow.lib LIBERTY_LEF=$(FINAL_DIR)/$(LEVEL).lef \
 	  LIBERTY_TABLE=$(LIBERTY_FAULT)/view_func_slow.tsv $(LIBERTY_TIMER) > $(LIBERTY_FAULT)/view_func_slow.log 2>&1 \
 	  || { tail -n 3 $(LIBERTY_FAULT)/view_func_slow.log; exit 1; }

@@ -113,9 +113,9 @@ if {$side eq "view"} {
   if {[catch {read_liberty $::env(LIBERTY_VIEW)} message]} {
     fail "the view does not read: $message"
   }
-  set view_cell [sta::find_liberty_cell $::env(FLOW_LEVEL)]
+  set view_cell [sta::find_liberty_cell $::env(LIBERTY_CELL)]
   if {$view_cell eq "NULL" || $view_cell eq ""} {
-    fail "$::env(LIBERTY_VIEW) holds no cell $::env(FLOW_LEVEL)"
+    fail "$::env(LIBERTY_VIEW) holds no cell $::env(LIBERTY_CELL)"
   }
   set declarations {}
   set connections {}
@@ -144,12 +144,12 @@ if {$side eq "view"} {
   $ports finish
   set wrapper [file rootname $::env(LIBERTY_TABLE)].v
   set out [open $wrapper w]
-  puts $out "module $::env(FLOW_LEVEL)_view (\n[join $declarations ",\n"]\n);"
-  puts $out "  $::env(FLOW_LEVEL) u_view (\n[join $connections ",\n"]\n  );"
+  puts $out "module $::env(LIBERTY_CELL)_view (\n[join $declarations ",\n"]\n);"
+  puts $out "  $::env(LIBERTY_CELL) u_view (\n[join $connections ",\n"]\n  );"
   puts $out "endmodule"
   close $out
   read_verilog $wrapper
-  if {[catch {link_design $::env(FLOW_LEVEL)_view} message]} {
+  if {[catch {link_design $::env(LIBERTY_CELL)_view} message]} {
     fail "the wrapper does not link: $message"
   }
   unset -nocomplain ::env(SIGNOFF_MODE)

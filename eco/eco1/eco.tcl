@@ -112,59 +112,64 @@ foreach half {i q} {
   lassign [lrange $bits 4 7] b19 b20 b21 b22
   lassign [lrange $bits 0 3] b15 b16 b17 b18
   lappend summer_cells \
-    [list u_summer.eco1_ones_high_$half sg13g2_and4_1 [list A $b22 B $b21 C $b20 D $b19 X "net u_summer.eco1_ones_high_$half"]] \
-    [list u_summer.eco1_ones_low_$half sg13g2_and4_1 [list A $b18 B $b17 C $b16 D $b15 X "net u_summer.eco1_ones_low_$half"]] \
-    [list u_summer.eco1_zeros_high_$half sg13g2_nor4_1 [list A $b22 B $b21 C $b20 D $b19 Y "net u_summer.eco1_zeros_high_$half"]] \
-    [list u_summer.eco1_zeros_low_$half sg13g2_nor4_1 [list A $b18 B $b17 C $b16 D $b15 Y "net u_summer.eco1_zeros_low_$half"]] \
-    [list u_summer.eco1_clip_$half sg13g2_a22oi_1 [list A1 "net u_summer.eco1_ones_high_$half" \
-      A2 "net u_summer.eco1_ones_low_$half" B1 "net u_summer.eco1_zeros_high_$half" \
-      B2 "net u_summer.eco1_zeros_low_$half" Y "net u_summer.clip_$half"]]
+    [list u_summer.eco1_ones_high_$half sg13g2_and4_1 [list A $b22 B $b21 C $b20 D $b19 X "net u_summer.ones_high_$half"]] \
+    [list u_summer.eco1_ones_low_$half sg13g2_and4_1 [list A $b18 B $b17 C $b16 D $b15 X "net u_summer.ones_low_$half"]] \
+    [list u_summer.eco1_zeros_high_$half sg13g2_nor4_1 [list A $b22 B $b21 C $b20 D $b19 Y "net u_summer.zeros_high_$half"]] \
+    [list u_summer.eco1_zeros_low_$half sg13g2_nor4_1 [list A $b18 B $b17 C $b16 D $b15 Y "net u_summer.zeros_low_$half"]] \
+    [list u_summer.eco1_clip_$half sg13g2_a22oi_1 [list A1 "net u_summer.ones_high_$half" \
+      A2 "net u_summer.ones_low_$half" B1 "net u_summer.zeros_high_$half" \
+      B2 "net u_summer.zeros_low_$half" Y "net u_summer.clip_$half"]]
 }
 lappend summer_cells \
-  [list u_summer.eco1_clip_any sg13g2_or2_1 {A "net u_summer.clip_i" B "net u_summer.clip_q" X "net u_summer.eco1_clip_any"}] \
-  [list u_summer.eco1_clip_valid sg13g2_and2_2 {A "net u_summer.eco1_clip_any" B "tap u_summer.valid5" X "net u_summer.eco1_clip_valid"}]
+  [list u_summer.eco1_clip_any sg13g2_or2_1 {A "net u_summer.clip_i" B "net u_summer.clip_q" X "net u_summer.clip_any"}] \
+  [list u_summer.eco1_clip_valid sg13g2_and2_2 {A "net u_summer.clip_any" B "tap u_summer.valid5" X "net u_summer.clip_valid"}]
 
 # word decode of the global window, STATUS read and clear, ID revision
 set global_cells {}
 lappend global_cells \
   [list u_global_regs.eco1_word_high sg13g2_nor4_1 {A "tap u_regbus.req_addr[11]" B "tap u_regbus.req_addr[10]" \
-    C "tap u_regbus.req_addr[9]" D "tap u_regbus.req_addr[8]" Y "net u_global_regs.eco1_word_high"}] \
+    C "tap u_regbus.req_addr[9]" D "tap u_regbus.req_addr[8]" Y "net u_global_regs.word_high"}] \
   [list u_global_regs.eco1_word_middle sg13g2_nor4_1 {A "tap u_regbus.req_addr[7]" B "tap u_regbus.req_addr[6]" \
-    C "tap u_regbus.req_addr[5]" D "tap u_regbus.req_addr[4]" Y "net u_global_regs.eco1_word_middle"}] \
+    C "tap u_regbus.req_addr[5]" D "tap u_regbus.req_addr[4]" Y "net u_global_regs.word_middle"}] \
   [list u_global_regs.eco1_word_low sg13g2_nor2b_1 {A "tap u_regbus.req_addr[2]" B_N "tap u_regbus.global_req_valid" \
-    Y "net u_global_regs.eco1_word_low"}] \
-  [list u_global_regs.eco1_word_base sg13g2_and3_1 {A "net u_global_regs.eco1_word_high" \
-    B "net u_global_regs.eco1_word_middle" C "net u_global_regs.eco1_word_low" X "net u_global_regs.eco1_word_base"}] \
-  [list u_global_regs.eco1_word_status sg13g2_and2_1 {A "net u_global_regs.eco1_word_base" B "tap u_regbus.req_addr[3]" \
-    X "net u_global_regs.eco1_word_status"}] \
-  [list u_global_regs.eco1_word_id sg13g2_nor2b_1 {A "tap u_regbus.req_addr[3]" B_N "net u_global_regs.eco1_word_base" \
-    Y "net u_global_regs.eco1_word_id"}] \
-  [list u_global_regs.eco1_read_clip sg13g2_a21o_1 {A1 "net u_global_regs.eco1_word_status" A2 "net u_global_regs.sat_clip" \
+    Y "net u_global_regs.word_low"}] \
+  [list u_global_regs.eco1_word_base sg13g2_and3_1 {A "net u_global_regs.word_high" \
+    B "net u_global_regs.word_middle" C "net u_global_regs.word_low" X "net u_global_regs.word_base"}] \
+  [list u_global_regs.eco1_word_status sg13g2_and2_1 {A "net u_global_regs.word_base" B "tap u_regbus.req_addr[3]" \
+    X "net u_global_regs.word_status"}] \
+  [list u_global_regs.eco1_word_id sg13g2_nor2b_1 {A "tap u_regbus.req_addr[3]" B_N "net u_global_regs.word_base" \
+    Y "net u_global_regs.word_id"}] \
+  [list u_global_regs.eco1_read_clip sg13g2_a21o_1 {A1 "net u_global_regs.word_status" A2 "net u_global_regs.sat_clip" \
     B1 "data u_global_regs.rsp_rdata[6]" X "load u_global_regs.rsp_rdata[6]"}] \
-  [list u_global_regs.eco1_read_id1 sg13g2_or2_1 {A "data u_global_regs.rsp_rdata[1]" B "net u_global_regs.eco1_word_id" \
+  [list u_global_regs.eco1_read_id1 sg13g2_or2_1 {A "data u_global_regs.rsp_rdata[1]" B "net u_global_regs.word_id" \
     X "load u_global_regs.rsp_rdata[1]"}] \
-  [list u_global_regs.eco1_read_id0 sg13g2_nor2b_1 {A "net u_global_regs.eco1_word_id" B_N "data u_global_regs.rsp_rdata[0]" \
+  [list u_global_regs.eco1_read_id0 sg13g2_nor2b_1 {A "net u_global_regs.word_id" B_N "data u_global_regs.rsp_rdata[0]" \
     Y "load u_global_regs.rsp_rdata[0]"}] \
-  [list u_global_regs.eco1_clear_n sg13g2_nand4_1 {A "net u_global_regs.eco1_word_status" B "tap u_regbus.req_write" \
-    C "tap u_regbus.req_strb[0]" D "tap u_regbus.req_wdata[6]" Y "net u_global_regs.eco1_clear_n"}] \
-  [list u_global_regs.eco1_clip_next sg13g2_a21o_1 {A1 "net u_global_regs.sat_clip" A2 "net u_global_regs.eco1_clear_n" \
-    B1 "net u_summer.sat_clip_set" X "net u_global_regs.eco1_clip_next"}]
+  [list u_global_regs.eco1_clear_n sg13g2_nand4_1 {A "net u_global_regs.word_status" B "tap u_regbus.req_write" \
+    C "tap u_regbus.req_strb[0]" D "tap u_regbus.req_wdata[6]" Y "net u_global_regs.clear_n"}] \
+  [list u_global_regs.eco1_clip_next sg13g2_a21o_1 {A1 "net u_global_regs.sat_clip" A2 "net u_global_regs.clear_n" \
+    B1 "net u_summer.sat_clip_set" X "net u_global_regs.clip_next"}]
 
 # new registers, scan flops as every other, beside the status register that they join
 set flop_cells [list \
-  [list {u_summer.sat_clip_set$_DFF_PP0_} sg13g2_sdfrbpq_1 {D "net u_summer.eco1_clip_valid" Q "net u_summer.sat_clip_set"}] \
-  [list {u_global_regs.sat_clip$_DFFE_PP0P_} sg13g2_sdfrbpq_1 {D "net u_global_regs.eco1_clip_next" Q "net u_global_regs.sat_clip"}]]
+  [list {u_summer.sat_clip_set$_DFF_PP0_} sg13g2_sdfrbpq_1 {D "net u_summer.clip_valid" Q "net u_summer.sat_clip_set"}] \
+  [list {u_global_regs.sat_clip$_DFFE_PP0P_} sg13g2_sdfrbpq_1 {D "net u_global_regs.clip_next" Q "net u_global_regs.sat_clip"}]]
 set flop_anchor [register u_global_regs.sat_gap]
 
 # cells and nets
 set new_cells [concat $summer_cells $global_cells $flop_cells]
 set new_insts [dict create]
+set made_nets [dict create]
 proc new_net {name} {
   set full $::hier$name
-  set net [$::block findNet $full]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $full]
+  if {[dict exists $::made_nets $full]} {
+    return [dict get $::made_nets $full]
   }
+  if {[$::block findNet $full] ne "NULL"} {
+    error "the base layout already has a net $full"
+  }
+  set net [odb::dbNet_create $::block $full]
+  dict set ::made_nets $full $net
   return $net
 }
 foreach cell $new_cells {
@@ -313,8 +318,7 @@ dict for {name inst} $new_insts {
           attach $inst $pin [dict get $data_net $reference]
         }
         load {
-          regexp {^(.*)\.([^.]+)$} $reference -> unit register_name
-          set net [new_net "$unit.eco1_[string map {[ _ ] {}} $register_name]"]
+          set net [new_net "[string map {[ _ ] {}} $reference]_next"]
           attach $inst $pin $net
           attach [register $reference] D $net
         }
@@ -630,9 +634,9 @@ foreach {pin tag reach} {CLK clock 60.0 RESET_B reset 60.0 SCE scan_enable 60.0}
     }
   }
   set master [[[driver $nearest] getInst] getMaster]
-  set name [expr {$tag eq "clock" ? "clkbuf_leaf_eco1" : "eco1_${tag}_leaf"}]
+  set name [expr {$tag eq "clock" ? "clkbuf_leaf_eco1" : "eco1_${tag}_buffer"}]
   set buffer [odb::dbInst_create $block $master $name]
-  set leaf [odb::dbNet_create $block $name]
+  set leaf [odb::dbNet_create $block [expr {$tag eq "clock" ? "clknet_leaf_eco1" : "eco1_${tag}_leaf"}]]
   $leaf setSigType [$nearest getSigType]
   attach $buffer X $leaf
   if {$parent ne ""} {
