@@ -9,7 +9,9 @@ together.
 
 The block ``jwg`` is built with three sources. The level ``jwg4`` has the same ports and holds the
 same design with ``NUM_SOURCES`` = 4 (instance ``u_jwg``). Where a value depends on the number of
-sources, it is given for both.
+sources, it is given for both. The levels ``jwg_eco1`` and ``jwg4_eco1`` are ``jwg`` and ``jwg4`` with
+functional ECO 1, which adds the saturation flag SAT_CLIP (STATUS bit 6) and raises the ID's revision
+byte to 0x02. Everything else is the same at all four levels.
 
 Cycle n is the interval after rising clk edge n. A value on a pin in cycle n is sampled at edge n+1.
 A transfer completes at the apb_pclk edge at which ``apb_psel``, ``apb_penable`` and ``apb_pready``
@@ -199,6 +201,24 @@ the pipeline. ``dac_tdata`` is zero in every cycle in which ``dac_tvalid`` is lo
 carries the scaled and saturated sum of the satellite sample and the sources' samples that meet it,
 as given in the specification, section Number formats.
 
+Saturation flag
+---------------
+
+This subsection holds for the ECO 1 levels. A half of an output sample is saturated when
+``(sum * scale + 4096) >>> 13`` of the specification, section Number formats, lies outside −32768 to
+32767, so that ``dac_tdata`` carries 0x7FFF or 0x8000 in its place. A half that is exactly 0x7FFF or
+0x8000 after rounding is not saturated.
+
+A sample that leaves on ``dac_tdata`` in cycle n with ``dac_tvalid`` high and its I or Q half
+saturated sets SAT_CLIP at edge n+1. The sum that meets the satellite sample accepted in pin cycle k
+therefore sets it at edge k+7 when it saturates. A STATUS read is after the set when its setup phase
+is sampled after edge n+1, and before it when it completes before edge n+1. A read after the set
+returns SAT_CLIP as 1 and a read before it returns the earlier value. A read that overlaps edge n+1
+may return either.
+
+SAT_CLIP stays set until software clears it or a core reset clears it. A core reset clears it from
+cycle a+2, with ``rst_n`` first sampled low at edge a (section Resets, subsection Core reset).
+
 Epoch and alignment
 -------------------
 
@@ -295,8 +315,8 @@ Global registers
    * - 0x000
      - ID
      - RO
-     - 0x4A57_0301, 0x4A57_0401 at four sources
-     - [11:8] ``NUM_SOURCES``, the rest fixed
+     - 0x4A57_0301, 0x4A57_0401 at four sources, 0x4A57_0302 and 0x4A57_0402 with ECO 1
+     - [11:8] ``NUM_SOURCES``, [7:0] revision (0x01, 0x02 with ECO 1), the rest fixed
    * - 0x004
      - CTRL
      - WO
@@ -304,7 +324,7 @@ Global registers
      - [0] BIST_START, write 1 to start
    * - 0x008
      - STATUS
-     - RO, [0] W1C
+     - RO, [0] and [6] W1C
      - 0
      - see below
    * - 0x00C
@@ -380,7 +400,8 @@ delay line for 3k+2. The code memory is macro 3 * ``NUM_SOURCES``.
      - 31:13
 
 A write to STATUS completes with OKAY. It clears SAT_GAP when bit 0 is written 1 under
-``apb_pstrb[0]`` and leaves every other bit alone. A CTRL write with bit 0 clear has no effect and
+``apb_pstrb[0]``, and with ECO 1 it clears SAT_CLIP when bit 6 is written 1 under ``apb_pstrb[0]``.
+The two flags are cleared independently, and every other bit is left alone. A CTRL write with bit 0 clear has no effect and
 completes with OKAY. SCALE reads return the pending value.
 
 .. list-table:: STATUS fields
@@ -408,6 +429,10 @@ completes with OKAY. SCALE reads return the pending value.
    * - 5
      - NOISE_RUNNING
      - the noise unit runs
+   * - 6
+     - SAT_CLIP
+     - with ECO 1: sticky, a valid output sample had its I or Q half saturated (subsection Saturation
+       flag), cleared by a core reset. Reads 0 in ``jwg`` and ``jwg4``.
    * - 8+k
      - ARMED
      - source k is armed (bits 8 to 10 at three sources, 8 to 11 at four)
@@ -672,6 +697,10 @@ fall on either side.
        reference model does, so the outcome of such a pair is not specified.
    * - SAT_GAP clear and a new gap
      - A gap in the same cycle as the clear leaves SAT_GAP set.
+   * - SAT_CLIP clear and a new clip (ECO 1)
+     - A clip in the same cycle as the clear leaves SAT_CLIP set. A clear that completes before the
+       set edge of the last clip leaves SAT_CLIP set, and one whose setup phase is sampled after
+       that edge leaves it clear. Otherwise the order is free.
    * - BIST_START and an arm
      - The bridge passes one transfer at a time, so the earlier one is accepted and the later one
        refused with PSLVERR.

@@ -1354,3 +1354,182 @@ layout (0.181 ns typical, 0.153 ns fast), insertion delay 2.382 ns and skew 0.29
 record jwg4-clock-rc, trial C). The ECO stage's repair of clock nets on the extracted wires, which met the limit
 before at 0.217 ns with larger drivers and four repeaters, is taken out of the derivative's settings. The trunk
 keeps its planned buffers; no net below it needed repeater positions of its own.
+
+Functional ECO 1
+================
+
+Functional ECO 1 adds the sticky saturation flag SAT_CLIP to STATUS bit 6 and raises the ID's revision
+byte to 0x02 (interface specification, sections Global registers and Saturation flag). It is made on
+both released levels, as ``jwg_eco1`` on the final database of ``jwg`` and ``jwg4_eco1`` on that of
+``jwg4``. The released RTL, model, testbench and flow stay as they are, so make rebuilds the base
+levels unchanged, and each ECO level starts from its base level's final database of the same build.
+
+Change
+------
+
+The RTL change is ``eco/eco1/rtl.patch``. In the summer the saturation select of each half is ANDed
+with ``valid5`` and registered as ``sat_clip_set`` beside the output register, so it rises with the
+clipped sample on ``dac_tdata``. The sticky register ``sat_clip`` in ``jwg_global_regs`` is set by it
+one edge later, cleared by a STATUS write of bit 6 under ``apb_pstrb[0]`` with the set winning, and read
+as STATUS bit 6. Nothing crosses clocks.
+
+Make copies ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` to ``build/<level>/src`` and applies the
+ECO's patches there (RTL, model, main and internal testbench). The ECO level's design file, testbenches
+and reset check read that copy. Synthesis of the copy with the base level's script and settings gives
+the level's ``files.synth``, the reference of the equivalence check.
+
+Patch
+-----
+
+Nothing is synthesized in place. The ECO script (``eco/eco1/eco.tcl``) adds 25 cells to the base
+database by instance and pin commands, and finds each connection point by query from the RTL register
+names of the base netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Group
+     - Cells
+     - Function
+   * - clip detect, per half
+     - two and4, two nor4, a22oi
+     - bits 22 to 15 of ``rounded_i5`` or ``rounded_q5`` neither all one nor all zero
+   * - clip register
+     - or2, and2, scan flip-flop ``u_summer.sat_clip_set``
+     - either half clipped and ``valid5``
+   * - word decode
+     - two nor4, nor2b, and3, and2, nor2b
+     - global request with address bits 11 to 4 and 2 zero, then bit 3 one (STATUS) or zero (ID)
+   * - read path
+     - a21o, or2, nor2b in front of the D pins of ``rsp_rdata[6]``, ``[1]`` and ``[0]``
+     - bit 6 reads the flag in STATUS, and ID reads revision 0x02 instead of 0x01
+   * - flag
+     - nand4, a21o, scan flip-flop ``u_global_regs.sat_clip``
+     - set, or hold unless a STATUS write clears bit 6 under strobe 0
+
+A register output is taken from whichever copy behind its repair buffers is nearest to the new cell
+and still has fewer than eight loads, so no net passes the fanout limit of 8.
+
+Placement
+---------
+
+The fill comes out and every base cell keeps its place. Each logic cell is first put at the mean of
+the points it connects to, repeated until the positions settle, so the clip detect stands beside the
+summer's rounded registers and the word decode beside the register bus. The two registers stand beside
+SAT_GAP's register, where the flag, its clear and the read path are short and one leaf buffer a tree
+serves both. Each cell then goes to the nearest row position where no cell stands, where no wire or
+via of the base routing lies on Metal1 over the cell, and where none lies on Metal2 over its pins. In
+the first trial the cells went to the nearest free sites, and 11 pins had no access point under the
+held wires (DRT-0073). The remaining gaps are filled again, and the decap cells stay.
+
+Clock, reset and scan enable
+----------------------------
+
+Each register's clock, reset and scan enable pins go to the nearest leaf of the same tree that has
+fewer than eight loads within 60 um. Where there is none, one leaf buffer is added beside the
+registers. It is driven from the nearest parent net with room, and otherwise from the nearest leaf,
+which hands over its load nearest to the registers so that it keeps eight loads. The plan drove the
+buffer from the nearest leaf's parent, but the buffer trees' parents are full as well (in ``jwg`` 129
+of 130 core reset nets one level above the leaves), so that would have given the parent nine loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Tree
+     - ``jwg_eco1``
+     - ``jwg4_eco1``
+   * - clk
+     - 57 of 381 leaves have room, the nearest 118 and 152 um away. ``clkbuf_leaf_eco1``
+       (sg13g2_buf_2) is driven from ``clknet_6_43__f_clk_trunk_113475``, which had seven loads
+       22.6 um away, and clocks both registers.
+     - Each register on a leaf with room, 57.1 and 17.0 um from its driver.
+   * - core reset
+     - 1 of 1,035 leaves has room, 1,000 um away. ``eco1_reset_buffer`` is driven from
+       ``tree2_012260`` and takes over one of its loads.
+     - 1 of 1,293 leaves has room, 1,515 um away. ``eco1_reset_buffer`` is driven from
+       ``tree2_015970`` and takes over one of its loads.
+   * - scan enable
+     - 1 of 1,052 leaves has room. ``eco1_scan_enable_buffer`` is driven from ``tree1_010216``.
+     - 1 of 1,310 leaves has room. ``eco1_scan_enable_buffer`` is driven from ``tree1_012992``.
+
+Scan
+----
+
+Each register is a scan flip-flop and goes into a different one of the shortest clk chains, between
+the two neighbours with the least detour, and the pairing of registers and chains with the least total
+detour is taken. In ``jwg_eco1`` they go into chains 13 and 14 (0.0 and 12.9 um of detour), which grow
+from 519 to 520, so the chains hold 520 or 519. In ``jwg4_eco1`` they go into chains 12 and 13 (1.0 and
+155.8 um), which grow from 648 to 649. The chain list is written again for the level, and the scan
+shift simulation runs through every chain of the ECO netlist.
+
+Routing
+-------
+
+An incremental route on the routed database also moves neighbouring nets and clock trunks. The ECO
+script therefore removes the wires of the nets whose pins it changed (67 at both levels) and writes the
+patched layout as DEF. A second session (``eco/eco1/route.tcl``) reads that DEF, turns every other
+signal net into special wiring of the same shapes, and routes the changed nets with the routing stage's
+layers and adjustments. ``eco/eco1/splice.py`` puts their wiring into the patched DEF after checking that
+each net connects the same pins in both files. No other net's wiring changes, which the frozen check
+confirms by counting 67 rerouted nets.
+
+Timing
+------
+
+The spliced layout is extracted with sign-off's engine and rules and timed in each mode at both corners
+(``eco/eco1/timing.tcl``). The ECO stage (``eco/eco1/finish.tcl``) holds every path through the new cells
+to the repair stage's margins, 0.05 ns of hold and 0.1 ns of setup, and the layout to the slew, load and
+fanout limits. A path under a margin stops the stage, because a repair round would need a placement and
+a splice of its own. No path was under one, so no repair was made. The worst new paths, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - ``jwg_eco1``
+     - ``jwg4_eco1``
+   * - setup, func, slow
+     - +2.821 (``req_addr[3]`` to ``rsp_rdata[1]``)
+     - +2.822 (the same path)
+   * - hold, func and shift, fast
+     - +0.067 (``sat_clip_set`` to the next flip-flop of its chain)
+     - +0.106
+   * - setup, shift, slow
+     - +34.311
+     - +34.313
+
+Frozen design and targets
+-------------------------
+
+The ``[frozen]`` table of each ECO level starts from the base level's final DEF and keeps ``ports``,
+``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``. ``except`` names what the check
+prints as changed and the ECO must change: the two registers, which are new clk sinks, and in
+``jwg_eco1`` the clock leaf buffer ``clkbuf_leaf_eco1``. ``logic``, ``netlist`` and ``base_layers``
+change by design, because the base layout has no spare cells and a new register needs every layer.
+The ECO's own goals bound the frozen check's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Figure
+     - Bound
+     - Reason
+   * - cells_added
+     - 28
+     - the 25 cells of the patch and at most one leaf buffer on each of the three trees
+   * - cells_removed
+     - 0
+     - the patch only adds cells
+   * - cells_moved
+     - 0
+     - every base cell keeps its place
+   * - nets_rerouted
+     - 67
+     - the nets whose pins the patch changes, which the ECO script lists (28 new and 39 of the base
+       layout in ``jwg_eco1``, 27 and 40 in ``jwg4_eco1``)
+
+The limits are the base levels' own, since each configuration includes its base level's limits file.
