@@ -116,6 +116,17 @@ $(PICTURE_FILE): $(BUILD)/final/$(LEVEL).final.def flow/overview.tcl
 	@mkdir -p $(@D)
 	magick $(BUILD)/layout_overview.png +dither -colors 48 -strip $@
 
+# the area around the cells of a functional ECO, its cells in red and its routed nets in yellow
+ECO_PICTURE_FILE := $(DOC_DIR)/patch_area.png
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE_FILE)
+
+$(ECO_PICTURE_FILE): $(BUILD)/final/$(LEVEL).final.def $(BUILD)/eco/changed_nets.txt eco/$(ECO)/picture.tcl
+	@mkdir -p $(BUILD)/logs $(@D)
+	PICTURE_DEF=$< PICTURE_NETS=$(BUILD)/eco/changed_nets.txt PICTURE_PNG=$(BUILD)/patch_area.png \
+	  $(PICTURE) -gui eco/$(ECO)/picture.tcl > $(BUILD)/logs/patch_picture.log 2>&1
+	magick $(BUILD)/patch_area.png -resize 1200x +dither -colors 48 -strip $@
+
 # per-rail IR map at the power-virus workload, from the latest whole sign-off run
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_ARGS ?=

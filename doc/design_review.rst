@@ -403,3 +403,61 @@ proved, and neither can change a port under the specified inputs.
        raises a new one no sooner than two periods after rst_n rises, while the core reset lasts at
        least 136 ns and ends within 25.5 ns of rst_n rising. The request is therefore low at every
        release. Only an apb_pclk below about 20 MHz, or stopped across the reset, could show it.
+
+Functional ECO 1
+================
+
+The plan of functional ECO 1 (section Functional ECO 1 of the specification) was reviewed with the
+requirements, the whole plan, the released RTL, flow and specification, and the sign-off command's rules
+for frozen designs, equivalence and the lock. Five faults were shown, and each was taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - A new register's reset and scan enable pins, joined to the leaf that drives its neighbours,
+       give that leaf nine loads against the fanout limit of 8, and the repair cannot mend tree nets
+       that are dont_touch. The clock tree's clusters of eight do the same.
+     - serious
+     - Each pin goes to the nearest leaf of its tree with fewer than eight loads within 60 um, or
+       else to one leaf buffer a tree beside the new registers. The trees' parents were found full as
+       well, so the buffer is driven from a parent with room where one is near, and otherwise from
+       the nearest leaf, which hands over one load and keeps eight. The clock buffer so added is
+       named in ``except``.
+     - Electrical and clocks checks of the ECO levels' sign-off, ``make clock-check`` and
+       ``make clock-slew`` on the ECO layouts (run release-1.4).
+   * - E2
+     - Filler and decap cells named in ``except`` match no change, because the frozen check compares
+       only cells with signal pins, so the check fails on an unmatched name.
+     - moderate
+     - ``except`` names only what the check printed as changed: the two new registers, and at
+       ``jwg_eco1`` the clock leaf buffer. cells_removed is bounded at 0.
+     - Frozen check of the ECO levels, whose item ``listed`` fails on an unmatched name (run
+       release-1.4).
+   * - E3
+     - An incremental route on the routed database also moves neighbouring nets and clock trunks,
+       which nets_rerouted counts, so a bound from the patch's changed nets fails.
+     - moderate
+     - The changed nets are routed in a scratch session from the patched DEF with every other net
+       held as special wiring, and their wiring is spliced into the patched DEF.
+     - nets_rerouted of the ECO levels' sign-off: 67 at both levels, the nets that the ECO script
+       lists, against a bound of 67 (run release-1.4).
+   * - E4
+     - Stitching each new register into the nearest chain can make one chain two flip-flops longer
+       than another (521 against 519), which the floorplan and scan check fails.
+     - moderate
+     - Each new register goes into a different one of the shortest chains, at the place of least
+       detour.
+     - ``make check-routed`` and ``make scan-check`` on the ECO netlists (run release-1.4).
+   * - E5
+     - A released part reads SAT_CLIP as 0 exactly as an ECO part that never clipped, and both
+       report the same ID, so software cannot tell whether the sum clipped.
+     - moderate
+     - The ID's revision byte goes from 0x01 to 0x02 at the ECO levels (0x4A57_0302, 0x4A57_0402).
+     - Every run of the patched main testbench checks the ID of its level.
