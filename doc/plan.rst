@@ -1444,15 +1444,17 @@ of 130 core reset nets one level above the leaves), so that would have given the
      - 57 of 381 leaves have room, the nearest 118 and 152 um away. ``clkbuf_leaf_eco1``
        (sg13g2_buf_2) is driven from ``clknet_6_43__f_clk_trunk_113475``, which had seven loads
        22.6 um away, and clocks both registers.
-     - Each register on a leaf with room, 57.1 and 17.0 um from its driver.
+     - 61 of 464 leaves have room, the nearest 68 and 91 um away. ``clkbuf_leaf_eco1``
+       (sg13g2_buf_2) is driven from ``clknet_6_71__f_clk_trunk_119014``, which had six loads
+       31.1 um away, and clocks both registers.
    * - core reset
      - 1 of 1,035 leaves has room, 1,000 um away. ``eco1_reset_buffer`` is driven from
        ``tree2_012260`` and takes over one of its loads.
-     - 1 of 1,293 leaves has room, 1,515 um away. ``eco1_reset_buffer`` is driven from
-       ``tree2_015970`` and takes over one of its loads.
+     - 1 of 1,293 leaves has room, 1,551 um away. ``eco1_reset_buffer`` is driven from
+       ``tree2_015966`` and takes over one of its loads.
    * - scan enable
      - 1 of 1,052 leaves has room. ``eco1_scan_enable_buffer`` is driven from ``tree1_010216``.
-     - 1 of 1,310 leaves has room. ``eco1_scan_enable_buffer`` is driven from ``tree1_012992``.
+     - 1 of 1,310 leaves has room. ``eco1_scan_enable_buffer`` is driven from ``tree1_012994``.
 
 Scan
 ----
@@ -1460,8 +1462,9 @@ Scan
 Each register is a scan flip-flop and goes into a different one of the shortest clk chains, between
 the two neighbours with the least detour, and the pairing of registers and chains with the least total
 detour is taken. In ``jwg_eco1`` they go into chains 13 and 14 (0.0 and 12.9 um of detour), which grow
-from 519 to 520, so the chains hold 520 or 519. In ``jwg4_eco1`` they go into chains 12 and 13 (1.0 and
-155.8 um), which grow from 648 to 649. The chain list is written again for the level, and the scan
+from 519 to 520, so the chains hold 520 or 519. In ``jwg4_eco1`` they go into chains 14 and 12 (296.3 and
+1.4 um), which grow from 648 to 649, so the chains hold 649 or 648. The detour of 296 um is a scan wire
+of the shift mode, which has a period of 40 ns. The chain list is written again for the level, and the scan
 shift simulation runs through every chain of the ECO netlist.
 
 Routing
@@ -1493,21 +1496,21 @@ a splice of its own. No path was under one, so no repair was made. The worst new
      - ``jwg4_eco1``
    * - setup, func, slow
      - +2.821 (``req_addr[3]`` to ``rsp_rdata[1]``)
-     - +2.822 (the same path)
+     - +2.964 (the same path)
    * - hold, func and shift, fast
      - +0.067 (``sat_clip_set`` to the next flip-flop of its chain)
-     - +0.106
+     - +0.075 (``sat_clip`` to the next flip-flop of its chain)
    * - setup, shift, slow
      - +34.311
-     - +34.313
+     - +34.454
 
 Frozen design and targets
 -------------------------
 
 The ``[frozen]`` table of each ECO level starts from the base level's final DEF and keeps ``ports``,
 ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``. ``except`` names what the check
-prints as changed and the ECO must change: the two registers, which are new clk sinks, and in
-``jwg_eco1`` the clock leaf buffer ``clkbuf_leaf_eco1``. ``logic``, ``netlist`` and ``base_layers``
+prints as changed and the ECO must change: the two registers, which are new clk sinks, and the clock
+leaf buffer ``clkbuf_leaf_eco1``. ``logic``, ``netlist`` and ``base_layers``
 change by design, because the base layout has no spare cells and a new register needs every layer.
 The ECO's own goals bound the frozen check's figures:
 
@@ -1530,6 +1533,6 @@ The ECO's own goals bound the frozen check's figures:
    * - nets_rerouted
      - 67
      - the nets whose pins the patch changes, which the ECO script lists (28 new and 39 of the base
-       layout in ``jwg_eco1``, 27 and 40 in ``jwg4_eco1``)
+       layout at both levels)
 
 The limits are the base levels' own, since each configuration includes its base level's limits file.

@@ -82,8 +82,8 @@ reason = "scan flip-flops and chains are inserted and stitched by the layout flo
 [frozen]
 start = "build/jwg4/final/jwg4.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_jwg.u_summer.sat_clip_set$_DFF_PP0_", "u_jwg.u_global_regs.sat_clip$_DFFE_PP0P_"]
-reason = "the two registers of the patch are new clk sinks, each on a clk leaf that had fewer than eight loads within 60 um of it"
+except = ["u_jwg.u_summer.sat_clip_set$_DFF_PP0_", "u_jwg.u_global_regs.sat_clip$_DFFE_PP0P_", "clkbuf_leaf_eco1"]
+reason = "the two registers of the patch are new clk sinks, and clkbuf_leaf_eco1 is the leaf buffer that clocks them, because no clk leaf with fewer than eight loads lies within 60 um of them"
 
 # the patch's own bounds
 
@@ -103,7 +103,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets whose pins the patch changes, 27 new and 40 of the base layout, which the ECO script lists; only
+# the nets whose pins the patch changes, 28 new and 39 of the base layout, which the ECO script lists; only
 # these are routed, with every other net held
 [[goal]]
 figure = "nets_rerouted"
