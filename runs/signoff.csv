@@ -37,3 +37,22 @@ jwg4,setup_slack_ns,0.901836
 jwg4,synth_cells,65052
 jwg4,timed_endpoints,39824
 jwg4,wire_length_um,4.80686e+06
+jwg_eco1,bench_bist_cycles,20865
+jwg_eco1,bench_cycles,24997
+jwg_eco1,bench_dac_samples_per_kcycle,1000
+jwg_eco1,bench_sat_latency_cycles,6
+jwg_eco1,bench_virus_end_ns,210781
+jwg_eco1,bench_virus_start_ns,186953
+jwg_eco1,cell_area_um2,1.06239e+06
+jwg_eco1,core_area_um2,3.65622e+06
+jwg_eco1,die_area_um2,3.81125e+06
+jwg_eco1,excepted_endpoints,356
+jwg_eco1,exceptions,11
+jwg_eco1,hold_slack_ns,0.088991
+jwg_eco1,max_delays_ns,8.5
+jwg_eco1,period_ns,8.51
+jwg_eco1,power_mw,140.222
+jwg_eco1,setup_slack_ns,0.618262
+jwg_eco1,synth_cells,53487
+jwg_eco1,timed_endpoints,32055
+jwg_eco1,wire_length_um,3.99006e+06
