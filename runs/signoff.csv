@@ -37,6 +37,25 @@ jwg4,setup_slack_ns,0.901836
 jwg4,synth_cells,65052
 jwg4,timed_endpoints,39824
 jwg4,wire_length_um,4.80686e+06
+jwg4_eco1,bench_bist_cycles,20540
+jwg4_eco1,bench_cycles,32017
+jwg4_eco1,bench_dac_samples_per_kcycle,1000
+jwg4_eco1,bench_sat_latency_cycles,6
+jwg4_eco1,bench_virus_end_ns,270368
+jwg4_eco1,bench_virus_start_ns,246540
+jwg4_eco1,cell_area_um2,1.30672e+06
+jwg4_eco1,core_area_um2,4.64385e+06
+jwg4_eco1,die_area_um2,4.82765e+06
+jwg4_eco1,excepted_endpoints,356
+jwg4_eco1,exceptions,11
+jwg4_eco1,hold_slack_ns,0.098319
+jwg4_eco1,max_delays_ns,8.5
+jwg4_eco1,period_ns,8.51
+jwg4_eco1,power_mw,178.294
+jwg4_eco1,setup_slack_ns,0.893138
+jwg4_eco1,synth_cells,64861
+jwg4_eco1,timed_endpoints,39833
+jwg4_eco1,wire_length_um,4.81861e+06
 jwg_eco1,bench_bist_cycles,20865
 jwg_eco1,bench_cycles,24997
 jwg_eco1,bench_dac_samples_per_kcycle,1000
