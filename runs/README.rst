@@ -336,3 +336,26 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,061,976 (jwg), 1,306,308 (jwg4)
      - release-1.3.rst
+   * - eco1-trial
+     - 9879d1e
+     - ECO 1 on ``jwg``'s final database, routed and spliced, then the sign-off command's layout checks: pins
+       shut in by held wires, then a cell and a net of one name failed the netlist checks; DRC, LVS, routing,
+       slack, clocks and electrical passed
+     - +0.618 (jwg_eco1)
+     - 0
+     - +0.077 (jwg_eco1)
+     - not read; 0 router violations on the 67 changed nets
+     - 0 (DRC and LVS clean)
+     - 1,062,389 (jwg_eco1)
+     - eco1-trial.rst
+   * - eco1-record
+     - c081eef (jwg_eco1), 975de1a (jwg4_eco1)
+     - whole sign-off run with ``--record`` of each ECO level, and every project check: SIGNOFF PASS for
+       ``jwg_eco1`` and ``jwg4_eco1`` (30 checks each), 28 cells added, 67 nets rerouted, none moved or removed
+     - +0.618 (jwg_eco1), +0.893 (jwg4_eco1)
+     - 0
+     - +0.089 (jwg_eco1), +0.098 (jwg4_eco1)
+     - not read; 0 router violations on the changed nets
+     - 0 (DRC and LVS clean)
+     - 1,062,389 (jwg_eco1), 1,306,700 (jwg4_eco1)
+     - eco1-record.rst
