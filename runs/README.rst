@@ -359,3 +359,15 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,062,389 (jwg_eco1), 1,306,700 (jwg4_eco1)
      - eco1-record.rst
+   * - eco1-bench
+     - b2ee86c
+     - patched testbench of ECO 1 on the patched RTL of both ECO levels, and on eight deliberately wrong RTL
+       patches: six fail the main testbench, a set one edge late fails only the internal one, and a set that
+       ignores the summer's valid flag cannot differ
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco1-bench.rst
