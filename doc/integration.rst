@@ -333,7 +333,9 @@ Scan
 
 Every flip-flop is a scan flip-flop on one of 17 chains. Chains 0 to 15 run in ``clk`` and chain 16
 in ``apb_pclk``, each from ``scan_in[i]`` to ``scan_out[i]``. At three sources the ``clk`` chains
-hold 519 or 520 flip-flops and chain 16 holds 94, as stitched in place-trial. In test mode the reset
+hold 519 or 520 flip-flops and chain 16 holds 94, as stitched in place-trial. ECO 1 adds one flip-flop
+to each of two of the shortest ``clk`` chains, so the chains of ``jwg_eco1`` hold 519 or 520 and those of
+``jwg4_eco1`` 648 or 649. In test mode the reset
 synchronizers are bypassed to their reset pins and every macro enable is held low.
 
 .. list-table::
@@ -363,7 +365,10 @@ Hand-off views
 ``make final`` builds the hand-off views from the routed database in ``build/jwg/final``. Those of
 run closure-2 are described here. ``make final LEVEL=jwg4`` builds the same views of the derivative in
 ``build/jwg4/final``, named ``jwg4.final.gds``, ``jwg4.lef``, ``jwg4_func_slow.lib`` and so on, with the cell
-``jwg4`` (runs jwg4-outline and jwg4-closure).
+``jwg4`` (runs jwg4-outline and jwg4-closure). ``make final LEVEL=jwg_eco1`` and ``LEVEL=jwg4_eco1`` build
+the views of the ECO 1 levels in ``build/jwg_eco1/final`` and ``build/jwg4_eco1/final``, named after the level
+(``jwg_eco1.final.gds``, ``jwg_eco1.lef``, ``jwg_eco1_func_slow.lib`` ...) with the cell ``jwg`` or ``jwg4``, since
+an ECO part replaces its base part pin for pin in the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +469,9 @@ Software start
 ==============
 
 After both resets software reads ID, which is 0x4A57_0301 at three sources and gives the number of
-sources in bits [11:8]. BIST can be run first by writing BIST_START and polling STATUS until
+sources in bits [11:8]. Its low byte is the revision: 0x02 marks a part with ECO 1 (0x4A57_0302 and
+0x4A57_0402), whose STATUS bit 6, SAT_CLIP, tells whether an output sample clipped since it was last
+cleared; on a part of revision 0x01 that bit always reads 0. BIST can be run first by writing BIST_START and polling STATUS until
 BIST_DONE is set, and BIST_FAIL then names any failed macro. Tables are undefined after BIST, so
 they are loaded after it.
 Each unit is started by writing stop to its CTRL and polling STATUS until its ARMED, RUNNING and
