@@ -371,3 +371,15 @@ standard-cell area in um2 without macros.
      - n/a
      - n/a
      - eco1-bench.rst
+   * - release-1.4
+     - 142d93a
+     - clean checkout, ``make signoff SIGNOFF_ARGS=--release`` of the four levels: SIGNOFF PASS for ``jwg`` and
+       ``jwg4`` (layouts equal to release 1.3) and for ``jwg_eco1`` and ``jwg4_eco1`` (layouts equal to
+       eco1-record); every project check passed
+     - +0.621 (jwg), +0.893 (jwg4), +0.618 (jwg_eco1), +0.893 (jwg4_eco1)
+     - 0
+     - +0.100 (jwg), +0.102 (jwg4), +0.089 (jwg_eco1), +0.098 (jwg4_eco1)
+     - not read; 0 router violations
+     - 0 (DRC and LVS clean)
+     - 1,061,976 (jwg), 1,306,308 (jwg4), 1,062,389 (jwg_eco1), 1,306,722 (jwg4_eco1)
+     - release-1.4.rst
