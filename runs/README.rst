@@ -357,7 +357,7 @@ standard-cell area in um2 without macros.
      - +0.089 (jwg_eco1), +0.098 (jwg4_eco1)
      - not read; 0 router violations on the changed nets
      - 0 (DRC and LVS clean)
-     - 1,062,389 (jwg_eco1), 1,306,700 (jwg4_eco1)
+     - 1,062,389 (jwg_eco1), 1,306,722 (jwg4_eco1)
      - eco1-record.rst
    * - eco1-bench
      - b2ee86c

@@ -97,7 +97,7 @@ Before and after
      - 1,061,976 um2
      - 1,062,389 um2
      - 1,306,308 um2
-     - 1,306,700 um2
+     - 1,306,722 um2
 
 Every project check passed on both levels: clock-check, clock-slew, scan-check, xcheck, check-floorplan (on the
 final layout, since an ECO level has no placement stage), check-routed, check-keepout, check-abstract,
