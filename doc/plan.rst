@@ -1421,7 +1421,7 @@ SAT_GAP's register, where the flag, its clear and the read path are short and on
 serves both. Each cell then goes to the nearest row position where no cell stands, where no wire or
 via of the base routing lies on Metal1 over the cell, and where none lies on Metal2 over its pins. In
 the first trial the cells went to the nearest free sites, and 11 pins had no access point under the
-held wires (DRT-0073). The remaining gaps are filled again, and the decap cells stay.
+held wires (run eco1-trial). The remaining gaps are filled again, and the decap cells stay.
 
 Clock, reset and scan enable
 ----------------------------

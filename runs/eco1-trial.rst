@@ -10,12 +10,10 @@ Pins shut in by held wires
 --------------------------
 
 The first placement put the new cells into the nearest free sites with ``detailed_placement`` and every base cell
-locked. The scratch routing session, with every other net held as special wiring, then stopped:
-
-.. code-block:: text
-
-   [ERROR DRT-0073] No access point for u_global_regs.eco1_word_middle/C (sg13g2_nor4_1). 11 pins have none
-   (sg13g2_a21o_1/A1 N: 1, sg13g2_a21o_1/A2 N: 1, sg13g2_and2_1/A FS: 1, ... sg13g2_sdfrbpq_1/SCE N: 1).
+locked. The scratch routing session, with every other net held as special wiring, then stopped with an error:
+11 pins of the new cells had no access point (an input of ``u_global_regs.eco1_word_middle``, of the two a21o, the
+and2, the and3, an and4 output, the nand4, a nor2b, two nor4 and the scan enable of one new register). The router's
+own lines are kept in ``tools/logs/eco1-trial.txt``.
 
 The free sites are those of the fill, and the base routing runs over them on Metal2 (and in places Metal1), which
 an incremental router would move but the held wiring cannot. The script now places each new cell itself, at the
@@ -26,11 +24,8 @@ changed nets routed with 0 violations and 0 antenna violations.
 Narrow patches in the held wiring
 ---------------------------------
 
-Writing the scratch session's DEF failed on a router patch of a held net, now special wiring:
-
-.. code-block:: text
-
-   [ERROR ODB-0465] A special wire of net sat_tdata[11] is odd in both directions: Rect { x0: 861085, y0: 260125, x1: 861090, y1: 260300 }
+Writing the scratch session's DEF failed on a router patch of a held net, now special wiring: a patch of
+5 database units on ``sat_tdata[11]`` is odd in both directions, which special wiring cannot express.
 
 Only the changed nets' wiring is taken from that DEF, so the held shapes are dropped before it is written.
 
