@@ -1066,6 +1066,14 @@ three corners, which is the interpolation of the view's tables and the slew at t
 stands an input's RC net in as one pin capacitance, so the driving cell's delay and the net's delay
 divide differently than in the block, and the difference grows with the net: 0.013 ns at 0.117 pF
 and 0.071 ns on the satellite inputs at 0.265 pF (slow corner), against a tolerance of 0.094 ns there.
+The two points grow about as the square of the capacitance (0.95 and 1.01 ns per pF squared), so an
+input net of more than about 0.35 pF would pass the allowance. The tolerance was set on this layout's
+nets alone.
+
+In shift mode the check's timer takes a clock gate's output as constant while its functional enable is
+held low, although the test enable keeps the clock running. The check therefore sets the gates' enables
+high in that mode, which gives the same gate output. The sign-off timer clocks every register in shift
+mode without this.
 
 The reset pins are bounded inside the block by a path delay of 8.5 ns that ignores the clock
 latency. A setup arc against the clock would count the capture clock's latency into that bound (1.85
@@ -1239,6 +1247,12 @@ each pair facing a channel of 392.59 um.
 
 The bands of the floorplan check are the block's. The south pins run from x 1,909.44 to 2,601.12 um at a pitch of
 5.28 um, east of the middle column's strip. The satellite, epoch and DAC pins are where the block has them.
+
+.. image:: jwg4/layout.png
+   :alt: floorplan of the routed jwg4
+
+The picture is drawn by ``make picture LEVEL=jwg4`` from the final DEF of ``jwg4`` (SHA-256 ``06f8ee62...``),
+which run release-1.2 made and releases 1.3 and 1.4 rebuilt unchanged.
 
 Capture registers
 -----------------
@@ -1477,6 +1491,14 @@ signal net into special wiring of the same shapes, and routes the changed nets w
 layers and adjustments. ``eco/eco1/splice.py`` puts their wiring into the patched DEF after checking that
 each net connects the same pins in both files. No other net's wiring changes, which the frozen check
 confirms by counting 67 rerouted nets.
+
+.. image:: eco1/patch_area.png
+   :alt: area around the cells of ECO 1 in jwg_eco1
+
+The picture shows ``jwg_eco1`` around the ECO's cells (red) and its 67 routed nets (orange), from the
+clip detect beside the summer's output registers (east) to the word decode and the two new registers
+beside the global registers (west). ``eco1/jwg4/patch_area.png`` shows ``jwg4_eco1``. Both are drawn by
+``make eco-picture`` from the layouts of run eco1-record, which release 1.4 rebuilt unchanged.
 
 Timing
 ------
