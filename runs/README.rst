@@ -383,3 +383,49 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,061,976 (jwg), 1,306,308 (jwg4), 1,062,389 (jwg_eco1), 1,306,722 (jwg4_eco1)
      - release-1.4.rst
+
+Releases
+--------
+
+Each release is a clean checkout of its commit built by ``make signoff SIGNOFF_ARGS=--release``, with the sign-off
+command under the release bars and every project check on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 16 52
+
+   * - Release
+     - Commit
+     - Run
+     - Record
+     - What it changed
+   * - 1.0
+     - a7eb329
+     - release-1.0
+     - release-1.0.rst
+     - first release of ``jwg``, on the flow and files of closure-1; SIGNOFF PASS with the record check
+   * - 1.1
+     - d51ce6f
+     - release-1.1
+     - release-1.1.rst
+     - ``jwg`` on the layout of closure-2: hold repaired on sign-off's extraction (+0.100 ns at the fast corner),
+       Liberty views for three corners and two modes held to the block's timing, the kit's models of all ten
+       macros in the sign-off simulations, the abstract's outline, and the internal testbench's clock-gate check
+   * - 1.2
+     - f48bb39
+     - release-1.2
+     - release-1.2.rst
+     - ``jwg`` released again with its layout unchanged. ``jwg4`` joined, with its clock tree priced from the
+       routed extraction, and failed on the mutant bar alone (25 of 30 by the main testbench)
+   * - 1.3
+     - 2752acf
+     - release-1.3
+     - release-1.3.rst
+     - the end of the APB reset specified to the edge and checked by ``+test=reset_apb``, which catches the
+       derivative's mutant 24; ``jwg4`` released at 26 of 30, both layouts equal to release 1.2
+   * - 1.4
+     - 142d93a
+     - release-1.4
+     - release-1.4.rst
+     - functional ECO 1 (SAT_CLIP, ID revision 0x02) as the levels ``jwg_eco1`` and ``jwg4_eco1`` on the base
+       levels' final databases; both base layouts equal to release 1.3
