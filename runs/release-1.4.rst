@@ -108,5 +108,126 @@ Every project check passed on each level. For the ECO levels:
    VDD: pass worst drop 11.31 mV (0.943% of 1.2 V, limit 1%) ...
    ACCESS PASS
 
+Equivalence
+-----------
+
+Three steps compare netlists, and only the first two belong to the release run.
+
+The sign-off command's ``equiv`` check proves each level's final netlist equal to the netlist that synthesis made
+for it, for an ECO level that of the patched copy: ports, outputs, each register's next state, clock, edge, reset
+and set, and the macro inputs, with ``scan_en`` at 0. Its ``rtl`` check compares the final netlist with the RTL by
+proof, and by random runs where the proof is incomplete:
+
+.. code-block:: text
+
+   jwg        equiv  67 of 67 outputs, 8409 of 8409 registers' next states, 2400 of 2400 macro inputs proved
+   jwg        rtl    8251 of 8662 registers' next states proved equal to the RTL
+                     0 differences from the RTL in 64 random runs of 20000 cycles
+                     not a full proof: 411 of 27451 compare points rest on 20000 random cycles
+                     (gen_source[0].u_source.u_gain.high_i[10], ... and 408 more)
+   jwg4       equiv  10473 of 10473 registers' next states proved
+   jwg4       rtl    472 of 34307 compare points rest on 20000 random cycles (u_jwg.gen_source[0].u_source.u_gain...)
+   jwg_eco1   equiv  8411 of 8411 registers' next states proved
+   jwg_eco1   rtl    409 of 27457 compare points rest on 20000 random cycles
+   jwg4_eco1  equiv  10475 of 10475 registers' next states proved
+   jwg4_eco1  rtl    470 of 34313 compare points rest on 20000 random cycles
+
+The check's list of these points (``rtl/points.txt`` in its output) holds only registers whose proof was
+undecided, all of them product registers of multipliers: at ``jwg`` 193 in the three sources' gain units and 218
+in the noise unit's two FIR filters, at ``jwg4`` 252 and 220, at ``jwg_eco1`` 190 and 219, at ``jwg4_eco1`` 253
+and 217. From the synthesized netlist to the final one the proof is complete. From the RTL to the final netlist
+those registers rest on the random runs.
+
+``make equiv`` runs in continuous integration on the base levels, not in ``make signoff``. It proves the netlist
+after global placement, with the chains stitched, equal to the RTL. In the run on a clean clone of ``7316fd2``:
+
+.. code-block:: text
+
+   jwg    EQUIVALENT (exit 0), 2482 of 2482 compare points compared (67 outputs, 2400 macro pins, 15 register
+          inputs of the reference), UNSAT, no difference; registers free (not paired one to one), scan_en = 0
+   jwg4   EQUIVALENT (exit 0), 3233 of 3233 compare points compared (67 outputs, 3148 macro pins, 18 register
+          inputs), UNSAT, no difference
+
+Because registers are not paired, the multipliers' product registers are not compare points of their own there.
+No point is left open and none rests on random cycles, so the multipliers are proved as far as they reach the
+outputs and macro pins. The placed netlist is not the final one: the tree, the repairs and the routing ECO come
+after it, and those are covered by the sign-off ``equiv`` check above. The ECO levels have no ``make equiv`` run.
+
+Later commits
+-------------
+
+The commits after ``142d93a`` change records and documents and add a log excerpt. None changes a file that make
+reads to build or check a level:
+
+.. code-block:: text
+
+   $ git diff --stat 142d93a HEAD -- rtl/ tb/ model/ constraints/ flow/ eco/ tools/ signoff/ designs/ \
+         design.json Makefile scripts/ tests/ .ci/ runs/signoff.csv
+    tools/logs/eco1-trial.txt | 4 ++++
+    1 file changed, 4 insertions(+)
+
+``tools/logs/`` holds log excerpts, which no rule reads. Release 1.4's run therefore stands for the current
+commit. The README's picture was drawn again by ``make doc/layout.png`` from this run's ``jwg`` layout, and the
+derivative's by ``make picture LEVEL=jwg4`` from its ``jwg4`` layout; both came out byte-identical to the committed
+pictures.
+
+Report lines behind the README
+------------------------------
+
+The README's table takes these lines of the release run's log, with long lines cut (``...``). The utilization
+lines are those of ``make check-routed``. Setup and hold in each mode and corner, coverage, mutants and registers
+are the figures of each level's ``report.json``.
+
+.. code-block:: text
+
+   jwg
+   figures: ... synth_cells=53528 ... power_mw=140.17 ... setup_slack_ns=0.62076 hold_slack_ns=0.099794 ...
+   insertion delay 2.265 ns (limit 3.000), skew 0.332 ns (limit 0.600)
+   clock slew, slow corner, func mode (clk 8.51 ns, apb_pclk 20 ns): 11300 pins read, worst 0.233 ns at clkbuf_5_1_0_clk_trunk_113475/A
+   VDD: pass worst drop 9.39 mV (0.783% of 1.2 V, limit 1.66%) at (1656.5, 1330.6) um, FILLER_340_3428
+   VSS: pass worst drop 8.89 mV (0.741% of 1.2 V, limit 1.66%) at (1707.8, 1069.7) um, FILLER_271_3533
+   pass whole block utilization 53.9%
+   pass west column utilization 56.9%
+   pass middle column utilization 58.9%
+   pass south-east utilization 47.4%
+   check_keepout: pass keep-out (1714.72,917.72;2391,1594) um (676.3 um square) holds no shape
+   liberty func slow: setup -0.071 hold -0.062 ... 0 over, 0 missing, 0 other: pass
+   jwg4
+   figures: ... synth_cells=65052 ... power_mw=178.23 ... setup_slack_ns=0.89314 hold_slack_ns=0.10243 ...
+   insertion delay 2.382 ns (limit 3.000), skew 0.296 ns (limit 0.600)
+   clock slew, slow corner, func mode (clk 8.51 ns, apb_pclk 20 ns): 13867 pins read, worst 0.221 ns at clkbuf_6_16__f_clk_trunk_119014/A
+   VDD: pass worst drop 11.31 mV (0.942% of 1.2 V, limit 1%) at (1382.4, 1571.7) um, u_jwg.gen_source\[3\].u_source.u_delay_ram.u_macro
+   VSS: pass worst drop 10.63 mV (0.886% of 1.2 V, limit 1%) at (2678.2, 495.2) um, FILLER_120_5558
+   pass whole block utilization 52.9%
+   pass west column utilization 52.9%
+   pass middle column utilization 59.2%
+   pass south-east utilization 47.1%
+   check_keepout: pass keep-out (1929.87,1032.87;2691,1794) um (761.1 um square) holds no shape
+   liberty func slow: setup -0.039 hold -0.033 ... 0 over, 0 missing, 0 other: pass
+   jwg_eco1
+   figures: ... synth_cells=53487 ... power_mw=140.22 ... setup_slack_ns=0.61826 hold_slack_ns=0.088991 ...
+   insertion delay 2.265 ns (limit 3.000), skew 0.332 ns (limit 0.600)
+   clock slew, slow corner, func mode (clk 8.51 ns, apb_pclk 20 ns): 11304 pins read, worst 0.233 ns at clkbuf_5_1_0_clk_trunk_113475/A
+   VDD: pass worst drop 9.39 mV (0.783% of 1.2 V, limit 1.66%) at (1656.5, 1330.6) um, FILLER_340_3428
+   VSS: pass worst drop 8.89 mV (0.741% of 1.2 V, limit 1.66%) at (1707.8, 1069.7) um, FILLER_271_3533
+   pass whole block utilization 53.9%
+   pass west column utilization 56.9%
+   pass middle column utilization 59.0%
+   pass south-east utilization 47.4%
+   check_keepout: pass keep-out (1714.72,917.72;2391,1594) um (676.3 um square) holds no shape
+   liberty func slow: setup -0.071 hold -0.062 ... 0 over, 0 missing, 0 other: pass
+   jwg4_eco1
+   figures: ... synth_cells=64861 ... power_mw=178.29 ... setup_slack_ns=0.89314 hold_slack_ns=0.098319 ...
+   insertion delay 2.382 ns (limit 3.000), skew 0.296 ns (limit 0.600)
+   clock slew, slow corner, func mode (clk 8.51 ns, apb_pclk 20 ns): 13871 pins read, worst 0.221 ns at clkbuf_6_16__f_clk_trunk_119014/A
+   VDD: pass worst drop 11.31 mV (0.943% of 1.2 V, limit 1%) at (1382.4, 1571.7) um, u_jwg.gen_source\[3\].u_source.u_delay_ram.u_macro
+   VSS: pass worst drop 10.64 mV (0.887% of 1.2 V, limit 1%) at (2678.2, 495.2) um, FILLER_120_5558
+   pass whole block utilization 52.9%
+   pass west column utilization 52.9%
+   pass middle column utilization 59.2%
+   pass south-east utilization 47.1%
+   check_keepout: pass keep-out (1929.87,1032.87;2691,1794) um (761.1 um square) holds no shape
+   liberty func slow: setup -0.039 hold -0.033 ... 0 over, 0 missing, 0 other: pass
+
 Not run here: the internal testbench's exact-edge monitor of SAT_CLIP, which the command runs only for coverage and
 mutants outside a release, and the continuous integration, which ran separately (README, section Status).
