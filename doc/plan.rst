@@ -17,7 +17,8 @@ The value was taken from the first synthesis (synth-trial) as the one whose coun
 without buffers and ties, is nearest the 31,000 cells that the requirements estimate. That run gave
 50,684 cells at three sources, 61,390 at four and 71,977 at five. Each source has three macros of its
 own and the code memory is shared, so the block holds ``3 * NUM_SOURCES + 1`` SRAMs, ten at three
-sources. The other legal values still build through the parameter.
+sources. The requirements' 13 SRAMs are those of four sources, which the derivative ``jwg4`` holds
+(section Four-source derivative). The other legal values still build through the parameter.
 
 Ports, registers, table windows and the rules for colliding requests are given in the interface
 specification.
