@@ -148,6 +148,10 @@ after global placement, with the chains stitched, equal to the RTL. In the run o
    jwg4   EQUIVALENT (exit 0), 3233 of 3233 compare points compared (67 outputs, 3148 macro pins, 18 register
           inputs), UNSAT, no difference
 
+Both reports list the same assumptions: ``scan_en`` held at 0, the RTL (the golden side) powering up in whatever
+state serves, an X in the RTL taken as any value, and no check for glitches on clocks and resets; the macros are
+compared at their pins alone. The run on a clean clone of ``44632f6`` gave the same verdicts and counts.
+
 Because registers are not paired, the multipliers' product registers are not compare points of their own there.
 No point is left open and none rests on random cycles, so the multipliers are proved as far as they reach the
 outputs and macro pins. The placed netlist is not the final one: the tree, the repairs and the routing ECO come
