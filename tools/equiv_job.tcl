@@ -32,6 +32,37 @@ if {![regsub {(\n\s*)output(\s+\[16:0\]\s+scan_out\s*;)} $text {\1wire\2} text]}
     puts stderr "equiv_job: no output scan_out\[16:0\] in $netlist"
     exit 2
 }
+# cells with no logic function: a cell whose library view has no output or inout pin (fill, decap and the antenna
+# diode in a final netlist) is left out of the copy, so that the checker drops nothing by itself; under no_guess
+# below it stops at anything else that it would drop or take by default
+set physical {}
+foreach library $libraries {
+    set handle [open $library]
+    set liberty [read $handle]
+    close $handle
+    set starts [regexp -all -indices -inline {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $liberty]
+    set count [expr {[llength $starts] / 2}]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $starts [expr {2 * $i + 1}]] name_from name_to
+        set from [lindex $starts [expr {2 * $i}] 0]
+        set to [expr {$i + 1 < $count ? [lindex $starts [expr {2 * $i + 2}] 0] : [string length $liberty]}]
+        if {![regexp {direction\s*:\s*"?(output|inout)} [string range $liberty $from $to]]} {
+            lappend physical [string range $liberty $name_from $name_to]
+        }
+    }
+}
+set physical [lsort -unique $physical]
+set left_out {}
+foreach cell $physical {
+    set removed [regsub -all "\n\\s*$cell\\s+\[^\\s(\]+\\s*\\(\[^;\]*\\);" $text "" text]
+    if {$removed} {
+        lappend left_out "$cell $removed"
+    }
+}
+if {[llength $left_out]} {
+    puts "equiv_job: left out of the copy, cells with no output or inout pin: [join $left_out {, }]"
+}
+
 file mkdir $job_dir/in
 set handle [open $job_dir/in/$top.v w]
 puts -nonewline $handle $text
@@ -66,6 +97,7 @@ puts $job "clock: \['clk', 'apb_pclk'\]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
 puts $job "hints: \['in/stages'\]"
+puts $job "no_guess: true"
 puts $job "threads: 8"
 puts $job "budget_wall_s: 3600"
 puts $job "report_json: report.json"

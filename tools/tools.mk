@@ -35,17 +35,58 @@ $(SYNTH_SDC): $(SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# equivalence of the netlist after global placement, scan stitched
-# the checker refuses paths through a link, so it runs in the real folder with its inputs one level below
+# equivalence of a netlist with the scan chains stitched against the level's RTL, for an ECO level the patched copy
+# the checker refuses paths through a link, so it runs in the real folder with its inputs one level below; only its
+# exit 0 passes, and no answer (2), a refusal or a missing input fails the target
+define prepare_equiv
+	rm -rf $(EQUIV_RUN_DIR)
+	mkdir -p $(EQUIV_RUN_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix -G ,$(LEVEL_PARAMETERS)) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		--findings $(EQUIV_RUN_DIR)/in/ref.findings -o $(EQUIV_RUN_DIR)/in/ref.v -F $(RTL_LIST) $(LEVEL_RTL) \
+		> $(EQUIV_RUN_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_RUN_DIR)/ref.log; exit 1; }
+	tclsh tools/equiv_job.tcl $$(realpath $(EQUIV_RUN_DIR)) $(TOP) $(EQUIV_RUN_NETLIST) $(SYNTH_DIR)/stages $(SLOW_LIBS)
+endef
+
+define run_equiv
+	$(prepare_equiv)
+	folder=$$(realpath $(EQUIV_RUN_DIR)); cd $$folder && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -n 3 $$folder/run.log; exit $$status
+endef
+
+# the netlist after global placement, in continuous integration
 EQUIV_NETLIST ?= $(BUILD)/place/$(LEVEL).place.v
 EQUIV_DIR := $(BUILD)/equiv
 
+equiv: EQUIV_RUN_DIR := $(EQUIV_DIR)
+equiv: EQUIV_RUN_NETLIST := $(EQUIV_NETLIST)
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(TOP) $(addprefix -G ,$(LEVEL_PARAMETERS)) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v -F $(RTL_LIST) $(LEVEL_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
-		|| { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
-	tclsh tools/equiv_job.tcl $$(realpath $(EQUIV_DIR)) $(TOP) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(SLOW_LIBS)
-	folder=$$(realpath $(EQUIV_DIR)); cd $$folder && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-		tail -n 3 $$folder/run.log; exit $$status
+	$(run_equiv)
+
+# the final netlist, the one handed to chip integration, in make signoff at every level
+EQUIV_FINAL_NETLIST := $(BUILD)/final/$(LEVEL).final.v
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+
+.PHONY: equiv-final equiv-final-fault
+equiv-final: EQUIV_RUN_DIR := $(EQUIV_FINAL_DIR)
+equiv-final: EQUIV_RUN_NETLIST := $(EQUIV_FINAL_NETLIST)
+equiv-final: $(EQUIV_FINAL_NETLIST) $(SYNTH_NETLIST) $(if $(ECO),$(RTL_LIST))
+	$(run_equiv)
+
+# the check must reject a final netlist in which one gate of a gain unit's multiplier is swapped for its complement,
+# so that the product register high_i[10] of source 0 takes the inverted bit; only exit 1, not equivalent, passes
+EQUIV_FAULT_DIR := $(BUILD)/equiv_final_fault
+EQUIV_FAULT_NETLIST := $(BUILD)/equiv_final_fault_netlist/$(LEVEL).final.v
+EQUIV_FAULT_UNIT := $(if $(filter jwg4,$(BASE_LEVEL)),u_jwg.)gen_source[0].u_source.u_gain.
+
+equiv-final-fault: EQUIV_RUN_DIR := $(EQUIV_FAULT_DIR)
+equiv-final-fault: EQUIV_RUN_NETLIST := $(EQUIV_FAULT_NETLIST)
+equiv-final-fault: $(EQUIV_FINAL_NETLIST) $(SYNTH_NETLIST) $(if $(ECO),$(RTL_LIST)) scripts/netlist_fault.py
+	rm -rf $(dir $(EQUIV_FAULT_NETLIST))
+	mkdir -p $(dir $(EQUIV_FAULT_NETLIST))
+	python3 scripts/netlist_fault.py $(EQUIV_FINAL_NETLIST) $(firstword $(SLOW_LIBS)) '$(EQUIV_FAULT_UNIT)high_i[10]' \
+		'$(EQUIV_FAULT_UNIT)' $(EQUIV_FAULT_NETLIST)
+	$(prepare_equiv)
+	folder=$$(realpath $(EQUIV_FAULT_DIR)); cd $$folder && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -E 'Verdict|[Dd]ifference|diagnosis' $$folder/run.log | tail -n 12; \
+		if [ $$status -ne 1 ]; then echo "equiv-final-fault: the checker ended with exit $$status, not 1"; exit 1; fi; \
+		echo "equiv-final-fault: the faulty netlist is rejected (exit 1)"
