@@ -141,7 +141,8 @@ ir-map:
 # whole sign-off from committed files: every stage to GDS and the hand-off views, the sign-off command, then the
 # project's own checks on the same layout
 SIGNOFF_CHECKS = clock-check clock-slew scan-check xcheck ir-map check-floorplan check-routed check-keepout \
-  check-abstract check-abstract-fault buffer-classes liberty-check liberty-check-fault macro-access
+  check-abstract check-abstract-fault buffer-classes liberty-check liberty-check-fault macro-access equiv-final \
+  equiv-final-fault
 
 # the base levels come first, because each ECO level starts from its base level's final database
 signoff:
