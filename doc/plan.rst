@@ -1140,6 +1140,11 @@ The project's own checks cover what the sign-off command does not measure:
      - every macro port accessed in every cycle of the power-virus window
      - RTL and testbench
      - ``macro-access``
+   * - final-netlist equivalence
+     - the final netlist proved equal to the RTL (at an ECO level its patched copy) at every output and macro
+       pin with ``scan_en`` at 0, and a copy with one multiplier gate complemented rejected
+     - final netlist and RTL
+     - ``equiv-final``, ``equiv-final-fault``
 
 ``make signoff`` builds every stage from a clean checkout to the GDS and the hand-off views, runs
 the sign-off command on that layout, and then runs every check above. On every landing CI runs the

@@ -383,6 +383,30 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,061,976 (jwg), 1,306,308 (jwg4), 1,062,389 (jwg_eco1), 1,306,722 (jwg4_eco1)
      - release-1.4.rst
+   * - equiv-final
+     - 60d4f92
+     - final netlist of each level proved equal to its RTL (the patched copy at the ECO levels), and a final
+       netlist with one gain-unit multiplier gate complemented rejected at each level; layouts equal to
+       release 1.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - equiv-final.rst
+   * - release-1.5
+     - 60d4f92
+     - clean checkout, ``make signoff SIGNOFF_ARGS=--release`` of the four levels with the final-netlist
+       equivalence and its fault test among the project checks: SIGNOFF PASS at every level, the four layouts
+       equal to release 1.4; every project check passed
+     - +0.621 (jwg), +0.893 (jwg4), +0.618 (jwg_eco1), +0.893 (jwg4_eco1)
+     - 0
+     - +0.100 (jwg), +0.102 (jwg4), +0.089 (jwg_eco1), +0.098 (jwg4_eco1)
+     - not read; 0 router violations
+     - 0 (DRC and LVS clean)
+     - 1,061,976 (jwg), 1,306,308 (jwg4), 1,062,389 (jwg_eco1), 1,306,722 (jwg4_eco1)
+     - release-1.5.rst
 
 Releases
 --------
@@ -429,3 +453,9 @@ command under the release bars and every project check on the same layout.
      - release-1.4.rst
      - functional ECO 1 (SAT_CLIP, ID revision 0x02) as the levels ``jwg_eco1`` and ``jwg4_eco1`` on the base
        levels' final databases; both base layouts equal to release 1.3
+   * - 1.5
+     - 60d4f92
+     - release-1.5
+     - release-1.5.rst
+     - the final netlist of every level proved equal to its RTL (``make equiv-final``) and the check's fault test,
+       both in ``make signoff``; the four layouts equal to release 1.4
