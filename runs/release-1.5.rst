@@ -95,6 +95,22 @@ Every project check of ``make signoff`` passed at each level: ``clock-check``, `
 ``check-abstract-fault``, ``buffer-classes``, ``liberty-check``, ``liberty-check-fault``, ``macro-access``,
 ``equiv-final`` and ``equiv-final-fault``.
 
+Later commits
+-------------
+
+The commits after ``60d4f92`` add records, documents and a log excerpt. None changes a file that make reads to
+build or check a level:
+
+.. code-block:: text
+
+   $ git diff --stat 60d4f92 HEAD -- rtl/ tb/ model/ constraints/ flow/ eco/ tools/ signoff/ designs/ \
+         design.json Makefile scripts/ tests/ .ci/ runs/signoff.csv
+    tools/logs/equiv-final.txt | 59 ++++++++++++++++++++++++++++++++++++++++++++++
+    1 file changed, 59 insertions(+)
+
+``tools/logs/`` holds log excerpts, which no rule reads. Release 1.5's run therefore stands for the current
+commit.
+
 Not run here: the internal testbench's exact-edge monitor of SAT_CLIP, which the command runs only for coverage and
 mutants outside a release, ``make equiv`` on the placed netlists, and the continuous integration, which ran
 separately (README, section Status).
