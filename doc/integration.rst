@@ -477,7 +477,7 @@ they are loaded after it.
 Each unit is started by writing stop to its CTRL and polling STATUS until its ARMED, RUNNING and
 DRAINING bits read 0, then writing its configuration and its tables, and arming it so that the arm
 completes at least 64 ``clk`` cycles before the epoch. A source in memory mode must show CODE_READY
-before the epoch, and a noise unit that feeds a source is started by the same or an earlier epoch.
-Every chip of the test system is given the same writes and the same epoch, and the epoch then starts
-their units in the same cycle. The full sequence is given in the Dazhou-JWG interface specification,
-section Software sequence.
+before the epoch, and a noise unit that feeds a source is started by the same or an earlier epoch,
+or the source receives zero until the noise unit starts. Every chip of the test system is given the
+same writes and the same epoch, and the epoch then starts their units in the same cycle. The full
+sequence is given in the Dazhou-JWG interface specification, section Software sequence.

@@ -192,8 +192,9 @@ Satellite in and DAC out
 ------------------------
 
 Both streams are AXI4-Stream without ready. The satellite sample on the pins in cycle m is accepted
-when ``rst_n`` was high in cycle m−3, whether ``sat_tvalid`` is high or not. An accepted cycle with
-``sat_tvalid`` low counts as zero and sets STATUS.SAT_GAP.
+when ``rst_n`` was high in cycle m−3, whether ``sat_tvalid`` is high or not. An accepted cycle k with
+``sat_tvalid`` low counts as zero and sets STATUS.SAT_GAP at edge k+3. A STATUS read or clear is
+before or after that edge by the rule given for SAT_CLIP in subsection Saturation flag.
 
 A sample accepted in pin cycle k leaves on ``dac_tdata`` in cycle k+6 with ``dac_tvalid`` high,
 unless ``rst_n`` was low in any of cycles k−2 to k+3, in which case a core reset has cleared it from
@@ -242,9 +243,10 @@ Each cycle in which ``epoch`` is high is an epoch. For an epoch on the pin in cy
      - e+14
 
 A source started at e and stopped by the epoch at e2 therefore contributes y(t) for t < e2 − e. A
-source that selects noise uses, for its sample t, noise sample u = e + t − e_n of the noise unit
-started at pin cycle e_n. The satellite path and the sources thus line up in every chip that saw the
-same epoch.
+source that selects noise uses, for its sample t, noise sample u = e + t − e_n of the noise unit's
+run in force at pin cycle e + t, started at pin cycle e_n, and zero while no run is in force. A run
+started at e_n and stopped by the epoch at e_s is in force from pin cycle e_n to e_s − 1. The
+satellite path and the sources thus line up in every chip that saw the same epoch.
 
 APB
 ===
@@ -520,9 +522,10 @@ written.
      - cfg
      - [7:0] first waypoint entry
 
-DRAINING is set from the epoch at which a stop takes effect until the source's last valid sample
-has left the gain unit. CODE_READY reads 1 only while the source is ARMED or RUNNING in memory mode
-and holds both of its code words. It reads 0 in IDLE and in the other chip modes.
+DRAINING is set while a stopped source empties its pipeline, from edge e+3 to edge e+16 for a stop
+that takes effect at an epoch on the pin in cycle e. CODE_READY reads 1 only while the source is
+ARMED or RUNNING in memory mode and holds both of its code words. It reads 0 in IDLE and in the other
+chip modes. An armed source in memory mode sets it at most 32 clk cycles after its arm completes.
 
 Tables
 ------
@@ -633,11 +636,13 @@ The code memory belongs to no source, and a code is in use while a source in mem
 code (MODE[5:4]) is ARMED or RUNNING.
 
 A waypoint read while its source runs waits for a clk cycle in which the sequencer does not read the
-table. If there is none within 16 cycles it completes with PSLVERR. The sequencer reads the table
-once for each entry that comes into force. While every entry the source can reach has an effective
-dwell of 2 or more, or once an entry with last set is in force, a read completes with OKAY. While
-every entry it can reach has an effective dwell of 1 and none has last set, a read completes with
-PSLVERR. In between either outcome is allowed.
+table. If there is none within 16 cycles it completes with PSLVERR. While every entry the source can
+reach has an effective dwell of 2 or more, or once an entry with last set and loop clear, or the
+WAYPOINT_START entry with loop set, is in force, a read completes with OKAY. A read whose setup phase
+is sampled less than three clk cycles after the edge at which the epoch that starts the source is
+sampled can also complete with OKAY, whatever the dwells. Any other read completes with PSLVERR while
+the source can reach two or more entries, each with an effective dwell of 1 and none with last set
+and loop clear. In between either outcome is allowed.
 
 Requests that meet
 ==================
@@ -799,4 +804,5 @@ is started as follows:
 #. In memory mode, read STATUS and check that CODE_READY is 1 before the epoch.
 
 SCALE is written before the epoch at which the new scale is to apply. A noise unit that feeds a
-source must be started by the same or an earlier epoch, or the source receives zero.
+source must be started by the same or an earlier epoch, or the source receives zero until the noise
+unit starts.

@@ -251,9 +251,9 @@ Modulator
 
 With MODE bit 2 clear the sample is ``x(t) = gate(t) ? chip(t) * tone(t) : 0`` for I and Q, the chip
 negating both. With MODE bit 2 set it is ``gate(t) ? (A(u), B(u)) : 0`` with the noise sample
-``u = (e + t) - e_n``. That sample is zero when the noise unit was not running for it, which is
-when u < 0, when the noise unit was never started, or when u >= e_stop - e_n for a later epoch at pin
-cycle e_stop that stopped it. Samples before the start are zero, x(m) = 0 for m < 0.
+``u = (e + t) - e_n`` of the noise unit's run in force at pin cycle e + t, started at pin cycle e_n.
+A run stopped by the epoch at pin cycle e_stop is in force up to pin cycle e_stop - 1, and the
+sample is zero while no run is in force. Samples before the start are zero, x(m) = 0 for m < 0.
 
 Waypoint entry
 --------------
@@ -363,7 +363,10 @@ and a seventeenth holds the apb_pclk domain, so no chain crosses clocks. At thre
 chains hold 519 or 520 flip-flops and the apb_pclk chain 94, as stitched in place-trial. No chain ends
 on the first stage of a synchronizer. In the RTL the scan ports are declared and ``scan_out`` is tied
 low, and the chains are stitched in layout. In test mode both reset synchronizers are bypassed to their
-reset pins and every macro enable is held low.
+reset pins and every macro enable is held low. Table contents are kept through test mode when it is
+entered while every source is IDLE and not DRAINING, BIST is not running and no APB transfer is in
+progress, and left with both resets asserted. The resets clear the state that scan shifted in before
+any macro can be enabled again.
 
 Modes
 =====
