@@ -51,8 +51,9 @@ if {$shift} {
 }
 
 # design rules
-# data transitions are held to 1.2 ns at every corner, and the clock network to 0.25 ns, which keeps the clock
-# pins inside the typical corner's 150 ps once scaled. the fanout limit repeats the cells' own.
+# data transitions are held to 1.2 ns at every corner, and the clock network to 0.25 ns. that is about 0.18 ns at
+# the typical corner, over sign-off's 150 ps rule for clock pins, which binds the register clock pins there. the
+# fanout limit repeats the cells' own.
 set_max_transition 1.2 [current_design]
 set_max_transition -clock_path 0.25 [all_clocks]
 set_max_fanout 8 [current_design]
