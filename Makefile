@@ -12,10 +12,10 @@ THREADS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 # levels
-# the block at three sources and its derivative, a wrapper that sets four, and on each of them the functional
-# ECO 1, made on that level's final database
+# the block at three sources and its derivative, a wrapper that sets four. a functional ECO level starts from the
+# final database of the level below it and carries every patch up to its own.
 BASE_LEVELS := jwg jwg4
-ECO_LEVELS := jwg_eco1 jwg4_eco1
+ECO_LEVELS := jwg_eco1 jwg4_eco1 jwg_eco2 jwg4_eco2
 LEVELS := $(BASE_LEVELS) $(ECO_LEVELS)
 LEVEL ?= jwg
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
@@ -24,25 +24,33 @@ endif
 BUILD := build/$(LEVEL)
 BASE_LEVEL_jwg_eco1 := jwg
 BASE_LEVEL_jwg4_eco1 := jwg4
+BASE_LEVEL_jwg_eco2 := jwg_eco1
+BASE_LEVEL_jwg4_eco2 := jwg4_eco1
 BASE_LEVEL := $(or $(BASE_LEVEL_$(LEVEL)),$(LEVEL))
-ECO_jwg_eco1 := eco1
-ECO_jwg4_eco1 := eco1
-ECO := $(ECO_$(LEVEL))
-TOP := $(BASE_LEVEL)
+DESIGN_LEVEL := $(if $(filter jwg4 jwg4_%,$(LEVEL)),jwg4,jwg)
+ECOS_jwg_eco1 := eco1
+ECOS_jwg4_eco1 := eco1
+ECOS_jwg_eco2 := eco1 eco2
+ECOS_jwg4_eco2 := eco1 eco2
+ECOS := $(ECOS_$(LEVEL))
+ECO := $(lastword $(ECOS))
+TOP := $(DESIGN_LEVEL)
 NUM_SOURCES_jwg := 3
 NUM_SOURCES_jwg4 := 4
-NUM_SOURCES := $(NUM_SOURCES_$(BASE_LEVEL))
+NUM_SOURCES := $(NUM_SOURCES_$(DESIGN_LEVEL))
 LEVEL_PARAMETERS_jwg := NUM_SOURCES=3
-LEVEL_PARAMETERS := $(LEVEL_PARAMETERS_$(BASE_LEVEL))
+LEVEL_PARAMETERS := $(LEVEL_PARAMETERS_$(DESIGN_LEVEL))
 # an ECO level reads the patched copy of the frozen sources under its build folder
 SOURCE_DIR := $(if $(ECO),$(BUILD)/src/,)
 RTL_LIST := $(SOURCE_DIR)rtl/files.f
 LEVEL_RTL_jwg4 := rtl/jwg4.sv
-LEVEL_RTL := $(addprefix $(SOURCE_DIR),$(LEVEL_RTL_$(BASE_LEVEL)))
+LEVEL_RTL := $(addprefix $(SOURCE_DIR),$(LEVEL_RTL_$(DESIGN_LEVEL)))
 DESIGN_FILE_jwg := design.json
 DESIGN_FILE_jwg4 := designs/jwg4.json
 DESIGN_FILE_jwg_eco1 := designs/jwg_eco1.json
 DESIGN_FILE_jwg4_eco1 := designs/jwg4_eco1.json
+DESIGN_FILE_jwg_eco2 := designs/jwg_eco2.json
+DESIGN_FILE_jwg4_eco2 := designs/jwg4_eco2.json
 DESIGN_FILE := $(DESIGN_FILE_$(LEVEL))
 LEVEL_DEFINES := -DJWG_TOP=$(TOP) -DJWG_SOURCES=$(NUM_SOURCES)
 export FLOW_LEVEL := $(LEVEL)
@@ -64,14 +72,16 @@ bench: $(if $(ECO),eco-sources)
 clean:
 	rm -rf $(BUILD) build/signoff
 
-# continuous integration, every level
-# an ECO level has no flow of its own before its base level's final database, so it runs the testbench groups only
+# continuous integration
+# an ECO level has no flow of its own before its base level's final database, so it runs the testbench groups only.
+# the ECO 1 levels are left to make signoff, since the ECO 2 levels' copies carry ECO 1's patches as well.
+CI_LEVELS := $(BASE_LEVELS) jwg_eco2 jwg4_eco2
 CI_STEPS := bench xcheck flow equiv early floorplan
 CI_ECO_STEPS := bench
 
 ci:
 	@passed=0; failed=0; \
-	for level in $(LEVELS); do \
+	for level in $(CI_LEVELS); do \
 	  mkdir -p build/$$level/ci; \
 	  case " $(ECO_LEVELS) " in *" $$level "*) steps="$(CI_ECO_STEPS)";; *) steps="$(CI_STEPS)";; esac; \
 	  for step in $$steps; do \
@@ -103,6 +113,8 @@ DOC_DIR_jwg := doc
 DOC_DIR_jwg4 := doc/jwg4
 DOC_DIR_jwg_eco1 := doc/eco1
 DOC_DIR_jwg4_eco1 := doc/eco1/jwg4
+DOC_DIR_jwg_eco2 := doc/eco2
+DOC_DIR_jwg4_eco2 := doc/eco2/jwg4
 DOC_DIR := $(DOC_DIR_$(LEVEL))
 PICTURE_FILE := $(DOC_DIR)/layout.png
 
@@ -135,7 +147,7 @@ SIGNOFF_ARGS ?=
 IR_LIMIT_jwg := 1.66
 IR_LIMIT_jwg4 := 1.0
 ir-map:
-	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir $(DOC_DIR)/ir --supply 1.2 --limit $(IR_LIMIT_$(BASE_LEVEL)) \
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir $(DOC_DIR)/ir --supply 1.2 --limit $(IR_LIMIT_$(DESIGN_LEVEL)) \
 	  --layout $(FINAL_DIR)/$(LEVEL).final.def
 
 # whole sign-off from committed files: every stage to GDS and the hand-off views, the sign-off command, then the
@@ -144,16 +156,19 @@ SIGNOFF_CHECKS = clock-check clock-slew scan-check xcheck ir-map check-floorplan
   check-abstract check-abstract-fault buffer-classes liberty-check liberty-check-fault macro-access equiv-final \
   equiv-final-fault
 
-# the base levels come first, because each ECO level starts from its base level's final database
+# the base levels come first, because each ECO level starts from the final database of the level below it
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(THREADS) signoff-level || status=1; \
 	done; exit $$status
 
-signoff-level:
-	$(if $(ECO),$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) final THREADS=$(THREADS))
+.PHONY: level-final
+level-final:
+	$(if $(ECO),$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) level-final THREADS=$(THREADS))
 	$(MAKE) --no-print-directory $(if $(ECO),eco-sources synth) final THREADS=$(THREADS)
+
+signoff-level: level-final
 	status=0; \
 	signoff run signoff/$(LEVEL).toml -j 12 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -3,7 +3,9 @@
 # base level's final database, which the base level's own build makes.
 ifneq ($(ECO),)
 ECO_DIR := eco/$(ECO)
-ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+# the routing, splice and finish steps of ECO 1 serve the later ECOs as well
+ECO_STEP_DIR := eco/eco1
+ECO_PATCHES := $(foreach eco,$(ECOS),$(sort $(wildcard eco/$(eco)/*.patch)))
 ECO_FROZEN := $(sort $(wildcard rtl/* model/* tb/* tests/cases/*))
 ECO_SOURCES := $(BUILD)/src/rtl/files.f
 ECO_BASE_BUILD := build/$(BASE_LEVEL)
@@ -41,14 +43,14 @@ $(ECO_WORK)/patched.def $(ECO_WORK)/changed_nets.txt $(BUILD)/scan_chains.tsv &:
 	@cat $(BUILD)/logs/eco_edit.time
 
 # the changed nets, routed with every other net held, and spliced into the patched layout
-$(ECO_WORK)/routed.def: $(ECO_WORK)/patched.def $(ECO_WORK)/changed_nets.txt $(ECO_DIR)/route.tcl
-	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/eco_route.time $(PNR) $(ECO_DIR)/route.tcl 2>&1 \
+$(ECO_WORK)/routed.def: $(ECO_WORK)/patched.def $(ECO_WORK)/changed_nets.txt $(ECO_STEP_DIR)/route.tcl
+	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/eco_route.time $(PNR) $(ECO_STEP_DIR)/route.tcl 2>&1 \
 	  | tee $(BUILD)/logs/eco_route.log
 	@cat $(BUILD)/logs/eco_route.time
 
 $(ECO_WORK)/spliced.def: $(ECO_WORK)/routed.def $(ECO_WORK)/patched.def $(ECO_WORK)/changed_nets.txt \
-    $(ECO_DIR)/splice.py
-	python3 -B $(ECO_DIR)/splice.py $(ECO_WORK)/patched.def $(ECO_WORK)/routed.def $(ECO_WORK)/changed_nets.txt $@
+    $(ECO_STEP_DIR)/splice.py
+	python3 -B $(ECO_STEP_DIR)/splice.py $(ECO_WORK)/patched.def $(ECO_WORK)/routed.def $(ECO_WORK)/changed_nets.txt $@
 
 # extraction and timing of both modes at both corners
 ECO_SPLICED_SPEF := $(FINAL_CORNERS:%=$(ECO_WORK)/spliced.%.spef)
@@ -60,12 +62,12 @@ $(ECO_WORK)/timing_%.tsv: $(ECO_WORK)/spliced.def $(ECO_SPLICED_SPEF) $(ECO_DIR)
 	set -o pipefail; JWG_MODE=$* $(PNR) $(ECO_DIR)/timing.tcl 2>&1 | tee $(BUILD)/logs/eco_timing_$*.log
 
 # the ECO level's last stage before the final one
-stage_inputs_eco = flow/setup.tcl $(LEVEL_SETTINGS) $(ECO_DIR)/finish.tcl $(ECO_WORK)/spliced.def \
+stage_inputs_eco = flow/setup.tcl $(LEVEL_SETTINGS) $(ECO_STEP_DIR)/finish.tcl $(ECO_WORK)/spliced.def \
   $(ECO_WORK)/timing_func.tsv $(ECO_WORK)/timing_shift.tsv
 $(BUILD)/eco.sum: FORCE | $(ECO_WORK)/timing_func.tsv $(ECO_WORK)/timing_shift.tsv
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
-	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/eco.time $(PNR) $(ECO_DIR)/finish.tcl 2>&1 \
+	set -o pipefail; $(STAGE_TIME) -o $(BUILD)/logs/eco.time $(PNR) $(ECO_STEP_DIR)/finish.tcl 2>&1 \
 	  | tee $(BUILD)/logs/eco.log
 	@cat $(BUILD)/logs/eco.time
 endif
