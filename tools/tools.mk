@@ -76,7 +76,7 @@ equiv-final: $(EQUIV_FINAL_NETLIST) $(SYNTH_NETLIST) $(if $(ECO),$(RTL_LIST))
 # so that the product register high_i[10] of source 0 takes the inverted bit; only exit 1, not equivalent, passes
 EQUIV_FAULT_DIR := $(BUILD)/equiv_final_fault
 EQUIV_FAULT_NETLIST := $(BUILD)/equiv_final_fault_netlist/$(LEVEL).final.v
-EQUIV_FAULT_UNIT := $(if $(filter jwg4,$(BASE_LEVEL)),u_jwg.)gen_source[0].u_source.u_gain.
+EQUIV_FAULT_UNIT := $(if $(filter jwg4,$(DESIGN_LEVEL)),u_jwg.)gen_source[0].u_source.u_gain.
 
 equiv-final-fault: EQUIV_RUN_DIR := $(EQUIV_FAULT_DIR)
 equiv-final-fault: EQUIV_RUN_NETLIST := $(EQUIV_FAULT_NETLIST)
