@@ -406,7 +406,13 @@ dict for {name inst} $new_insts {
 puts [format "eco: largest move from a target %.2f um" $moved]
 
 # scan chains, unchanged
-file copy -force $::env(ECO_BASE_CHAINS) [file join $results scan_chains.tsv]
+# written anew rather than copied, so that the list is newer than the stage's inputs for make
+set source [open $::env(ECO_BASE_CHAINS)]
+set chains [read $source]
+close $source
+set target_file [open [file join $results scan_chains.tsv] w]
+puts -nonewline $target_file $chains
+close $target_file
 
 # routing of the changed nets
 # their wires are removed here and routed again from the DEF with every other net held
