@@ -368,7 +368,8 @@ run closure-2 are described here. ``make final LEVEL=jwg4`` builds the same view
 ``jwg4`` (runs jwg4-outline and jwg4-closure). ``make final LEVEL=jwg_eco1`` and ``LEVEL=jwg4_eco1`` build
 the views of the ECO 1 levels in ``build/jwg_eco1/final`` and ``build/jwg4_eco1/final``, named after the level
 (``jwg_eco1.final.gds``, ``jwg_eco1.lef``, ``jwg_eco1_func_slow.lib`` ...) with the cell ``jwg`` or ``jwg4``, since
-an ECO part replaces its base part pin for pin in the same outline.
+an ECO part replaces its base part pin for pin in the same outline. ``LEVEL=jwg_eco2`` and ``LEVEL=jwg4_eco2``
+build the ECO 2 levels' views in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +472,8 @@ Software start
 After both resets software reads ID, which is 0x4A57_0301 at three sources and gives the number of
 sources in bits [11:8]. Its low byte is the revision: 0x02 marks a part with ECO 1 (0x4A57_0302 and
 0x4A57_0402), whose STATUS bit 6, SAT_CLIP, tells whether an output sample clipped since it was last
-cleared; on a part of revision 0x01 that bit always reads 0. BIST can be run first by writing BIST_START and polling STATUS until
+cleared; on a part of revision 0x01 that bit always reads 0. A part with ECO 2 reads the same ID as one
+with ECO 1 alone, and software that follows the start sequence below behaves the same on both. BIST can be run first by writing BIST_START and polling STATUS until
 BIST_DONE is set, and BIST_FAIL then names any failed macro. Tables are undefined after BIST, so
 they are loaded after it.
 Each unit is started by writing stop to its CTRL and polling STATUS until its ARMED, RUNNING and

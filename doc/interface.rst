@@ -11,7 +11,11 @@ The block ``jwg`` is built with three sources. The level ``jwg4`` has the same p
 same design with ``NUM_SOURCES`` = 4 (instance ``u_jwg``). Where a value depends on the number of
 sources, it is given for both. The levels ``jwg_eco1`` and ``jwg4_eco1`` are ``jwg`` and ``jwg4`` with
 functional ECO 1, which adds the saturation flag SAT_CLIP (STATUS bit 6) and raises the ID's revision
-byte to 0x02. Everything else is the same at all four levels.
+byte to 0x02. The levels ``jwg_eco2`` and ``jwg4_eco2`` add functional ECO 2 to them and read the same
+ID. Everything else is the same at all six levels, except as follows. At the levels without ECO 2, a
+source that an arm reaches in the cycle before it sees the epoch (section Units and the epoch) starts
+at that epoch with a stale waypoint entry, left by its previous run, in place of E(0). The software
+sequence, which arms at least 64 cycles ahead, never meets that case.
 
 Cycle n is the interval after rising clk edge n. A value on a pin in cycle n is sampled at edge n+1.
 A transfer completes at the apb_pclk edge at which ``apb_psel``, ``apb_penable`` and ``apb_pready``

@@ -1567,3 +1567,91 @@ The ECO's own goals bound the frozen check's figures:
        layout at both levels)
 
 The limits are the base levels' own, since each configuration includes its base level's limits file.
+
+Functional ECO 2
+================
+
+Functional ECO 2 makes a source that an arm reaches in the cycle before it sees an epoch start at that
+epoch with its WAYPOINT_START entry. It is made on the ECO 1 levels, as ``jwg_eco2`` on the final
+database of ``jwg_eco1`` and ``jwg4_eco2`` on that of ``jwg4_eco1``, and the copy of the sources carries
+the patches of both ECOs. Nothing else changes at the ports, and the ID keeps ECO 1's revision 0x02.
+
+Fault
+-----
+
+An arm that reaches the source in cycle A makes it ARMED at edge A+1, and ``arm_event`` is high in cycle
+A+1. When the source sees the epoch in that cycle (``epoch_pulse``, two cycles after the pin), it runs
+from edge A+2 and the modulator's ``early_valid`` reaches the waypoint sequencer in cycle A+7, which
+pops the first entry there. At the levels without ECO 2 the sequencer registered ``arm_event`` once
+more in ``restart_pending`` before it read the start entry, which then entered the prefetch queue one
+cycle after that pop. The pop took the slot that the previous run had left, and the queue count
+wrapped, so the run began with a stale entry and, where that entry had last set, stayed on it.
+
+Change
+------
+
+The RTL change is ``eco/eco2/rtl.patch``. In ``jwg_waypoint`` the restart acts in the cycle in which
+``restart`` arrives, ``restart_go = (restart | restart_pending) & ~busy``, and ``restart_pending`` is
+set only when ``restart_go`` is low. The start entry is read in cycle A+1 and enters the queue in
+cycle A+7, the cycle in which the consumer takes it at the earliest epoch. ``busy`` is low then,
+because the source was IDLE when the arm arrived and epochs stand at least 16 cycles apart, so the
+previous run has left the consumer by cycle e+9 of the epoch that stopped it. An arm during the drain
+waits for ``busy`` and still enters the queue before the next epoch can need it. The chip generator is
+the only other unit that prepares on ``arm_event``, and only for memory-mode code words, which a start
+uses with CODE_READY set.
+
+The main testbench gains the run ``arm_at_epoch`` (``eco/eco2/tb.patch``), listed with ``epoch`` in
+the sign-off configuration. On every source it sweeps an arm across an epoch in 54 steps of a third of
+a clk period, each after a run that ended with its last entry in force, and checks every output
+sample against the single-source reference for the outcome that STATUS shows: a start at the epoch
+from WAYPOINT_START, or ARMED for the next epoch. It fails unless an overlapping arm started the source
+at its epoch. Without the RTL change it fails at two steps a source.
+
+Patch
+-----
+
+The ECO script (``eco/eco2/eco.tcl``) makes the change in each source by instance and pin commands.
+An or2 (``eco2_restart_any``) forms ``restart_pending | restart`` on the new net ``restart_any``, which
+takes over every logic load of ``restart_pending``, so that the gates which formed ``restart_go`` now
+form the new one. An and2 (``eco2_pending_next``) replaces the a21o that made the register's next
+state, and gives ``restart_any`` ANDed with the a21o's other AND input, which is ``busy`` or the
+complement of ``restart_go``. The script checks that structure first, follows the arm event through
+buffers and pairs of inverters, and leaves on the register any repeater that feeds only scan inputs,
+so the chains are unchanged. Placement and routing follow ECO 1: the new cells go to the nearest clear
+sites (at most 3.8 um from their targets in ``jwg_eco2`` and 18.1 um in ``jwg4_eco2``), and only the
+changed nets are routed, with every other net held, by the routing, splice and finish steps of ECO 1.
+
+.. image:: eco2/patch_area.png
+   :alt: area around the cells of ECO 2 in source 0 of jwg_eco2
+
+The picture shows ``jwg_eco2`` around source 0's two new cells (red) beside ``restart_pending``, with the
+patch's routed nets (orange). ``eco2/jwg4/patch_area.png`` shows ``jwg4_eco2``. Both are drawn by ``make
+eco-picture`` from the layouts of run eco2-record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``jwg_eco2``
+     - ``jwg4_eco2``
+   * - cells added, removed
+     - 6, 3
+     - 8, 4
+   * - nets rerouted
+     - 15
+     - 20
+   * - worst setup through the patch, func, slow (``arm_event`` to ``rsp_rdata``)
+     - +0.617 ns
+     - +1.276 ns
+   * - worst hold through the patch, fast (``restart_pending`` to itself)
+     - +0.294 ns
+     - +0.299 ns
+   * - worst setup through the patch, shift, slow
+     - +32.107 ns
+     - +32.766 ns
+
+No path through the patch came under the ECO stage's margins, so no repair was made. The
+``[frozen]`` table starts from the ECO 1 level's final DEF, keeps the same aspects as ECO 1, and lists
+the replaced a21o gates under ``except``. The goals bound cells added to two a source, cells removed to
+one a source, cells moved to 0 and nets rerouted to the script's list.

@@ -407,6 +407,30 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,061,976 (jwg), 1,306,308 (jwg4), 1,062,389 (jwg_eco1), 1,306,722 (jwg4_eco1)
      - release-1.5.rst
+   * - eco2-bench
+     - 6f48c8c
+     - main-testbench run ``arm_at_epoch`` of ECO 2 on the ECO 1 RTL and on the ECO 2 RTL: it fails at both
+       levels without the RTL change (``queue_underflow``; sample 1 00657fff where 00060800 is due) and passes
+       with it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco2-bench.rst
+   * - eco2-record
+     - b55567e (jwg_eco2), addf609 (jwg4_eco2)
+     - whole sign-off run with ``--record`` of each ECO 2 level, and every project check: SIGNOFF PASS for
+       ``jwg_eco2`` and ``jwg4_eco2`` (30 checks each); 6 and 8 cells added, 3 and 4 removed, none moved, 15 and
+       20 nets rerouted
+     - +0.618 (jwg_eco2), +0.887 (jwg4_eco2)
+     - 0
+     - +0.089 (jwg_eco2), +0.098 (jwg4_eco2)
+     - not read; 0 router violations
+     - 0 (DRC and LVS clean)
+     - 1,062,406 (jwg_eco2), 1,306,744 (jwg4_eco2)
+     - eco2-record.rst
 
 Releases
 --------
