@@ -1601,8 +1601,8 @@ the only other unit that prepares on ``arm_event``, and only for memory-mode cod
 uses with CODE_READY set.
 
 The main testbench gains the run ``arm_at_epoch`` (``eco/eco2/tb.patch``), listed with ``epoch`` in
-the sign-off configuration. On every source it sweeps an arm across an epoch in 54 steps of a third of
-a clk period, each after a run that ended with its last entry in force, and checks every output
+the sign-off configuration. On every source it sweeps an arm across an epoch in steps of a third of a
+clk period (54 to 61 a source), each after a run that ended with its last entry in force, and checks every output
 sample against the single-source reference for the outcome that STATUS shows: a start at the epoch
 from WAYPOINT_START, or ARMED for the next epoch. It fails unless an overlapping arm started the source
 at its epoch. Without the RTL change it fails at two steps a source.
