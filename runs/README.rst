@@ -431,6 +431,17 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,062,406 (jwg_eco2), 1,306,744 (jwg4_eco2)
      - eco2-record.rst
+   * - eco2-clean
+     - a8751d1
+     - clean checkout, ``make signoff-level LEVEL=jwg_eco2 SIGNOFF_ARGS=--release``: SIGNOFF PASS with the record
+       check (31 checks) and every project check; the ``jwg4_eco2`` run stopped before its sign-off for time
+     - +0.618 (jwg_eco2)
+     - 0
+     - +0.089 (jwg_eco2)
+     - not read; 0 router violations
+     - 0 (DRC and LVS clean)
+     - 1,062,406 (jwg_eco2)
+     - eco2-clean.rst
 
 Releases
 --------

@@ -150,5 +150,5 @@ sees the change. The checker's lines are in
 Not run
 -------
 
-The ECO 2 levels have not been through a clean-checkout ``make signoff`` under ``--release``, and the four levels
-below them were rebuilt but not signed off again in this build.
+Not run here: a clean-checkout sign-off under ``--release`` (run ``eco2-clean`` made it for ``jwg_eco2``), and the
+sign-off of the four levels below, which were rebuilt but not signed off again in this build.
