@@ -643,7 +643,7 @@ A waypoint read while its source runs waits for a clk cycle in which the sequenc
 table. If there is none within 16 cycles it completes with PSLVERR. While every entry the source can
 reach has an effective dwell of 2 or more, or once an entry with last set and loop clear, or the
 WAYPOINT_START entry with loop set, is in force, a read completes with OKAY. A read whose setup phase
-is sampled less than three clk cycles after the edge at which the epoch that starts the source is
+is sampled less than four clk cycles after the edge at which the epoch that starts the source is
 sampled can also complete with OKAY, whatever the dwells. Any other read completes with PSLVERR while
 the source can reach two or more entries, each with an effective dwell of 1 and none with last set
 and loop clear. In between either outcome is allowed.
