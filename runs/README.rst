@@ -442,6 +442,17 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,062,406 (jwg_eco2)
      - eco2-clean.rst
+   * - eco2-setup-trace
+     - f77e752
+     - sign-off timing of ``jwg4_eco1`` alone, compared with ``jwg4_eco2``: the 7 ps of setup lost at ``jwg4_eco2``
+       is the rerouted arm-event net ``net9003`` coupling to source 2's clock trunk
+     - +0.893 (jwg4_eco1)
+     - 0
+     - not compared
+     - n/a
+     - n/a
+     - n/a
+     - eco2-setup-trace.rst
 
 Releases
 --------

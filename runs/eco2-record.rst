@@ -125,7 +125,7 @@ Before and after
      - 596 of 34,316
 
 The ECO 1 figures are those of release 1.4, which release 1.5 repeated. The 7 ps of setup lost at ``jwg4_eco2`` was
-not traced to a path. The sign-off command's ``rtl`` check left 596 points to its random runs at ``jwg4_eco2``
+not traced to a path in this run; run ``eco2-setup-trace`` traced it later. The sign-off command's ``rtl`` check left 596 points to its random runs at ``jwg4_eco2``
 against 470 at ``jwg4_eco1``; those points are proved by ``make equiv-final`` through the pins that they reach.
 
 Mutants
