@@ -1,6 +1,6 @@
 include = "signoff/jwg.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 [vars]
 build = "build/jwg"

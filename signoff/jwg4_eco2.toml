@@ -1,6 +1,6 @@
 include = "signoff/jwg4.limits.toml"
 design = "designs/jwg4_eco2.json"
-patience = 3
+patience = 6
 
 [vars]
 build = "build/jwg4_eco2"

@@ -1,6 +1,6 @@
 include = "signoff/jwg.limits.toml"
 design = "designs/jwg_eco2.json"
-patience = 3
+patience = 6
 
 [vars]
 build = "build/jwg_eco2"
