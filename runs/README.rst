@@ -453,6 +453,28 @@ standard-cell area in um2 without macros.
      - n/a
      - n/a
      - eco2-setup-trace.rst
+   * - jwg4-eco2-clean, attempt 1
+     - 17248a7
+     - clean checkout, ``make signoff-level LEVEL=jwg4_eco2 SIGNOFF_ARGS=--release``: SIGNOFF FAIL on the ``rtl``
+       check alone, after a second reading of the RTL under load; every project check passed
+     - +0.887
+     - 0
+     - +0.098
+     - not read; 0 router violations
+     - 0 (DRC and LVS clean)
+     - 1,306,744
+     - jwg4-eco2-clean.rst
+   * - jwg4-eco2-clean, attempt 2
+     - 61b6552
+     - the same clone with ``patience`` at 6: SIGNOFF PASS with the record check (31 checks) and every project
+       check
+     - +0.887
+     - 0
+     - +0.098
+     - not read; 0 router violations
+     - 0 (DRC and LVS clean)
+     - 1,306,744
+     - jwg4-eco2-clean.rst
 
 Releases
 --------
