@@ -404,12 +404,15 @@ proved, and neither can change a port under the specified inputs.
        least 136 ns and ends within 25.5 ns of rst_n rising. The request is therefore low at every
        release. Only an apb_pclk below about 20 MHz, or stopped across the reset, could show it.
 
-The draw of the level ``jwg_eco2`` leaves one more survivor, mutant 6: bit 13 of the sum
+The draw of the levels ``jwg`` and ``jwg_eco2`` can leave one more survivor, mutant 6: bit 13 of the sum
 ``(high_q <<< 8) + low_q`` in the gain unit of source 2 inverted. No input can show it. The unit's output
 ``out_q`` is bits 31 to 16 of that sum plus 32,768, and since bits 0 to 14 of the constant are zero, the carry
 into bit 16 depends on bits 15 and up of the sum alone; inverting bit 13 changes no other bit. The mutant is
-therefore equivalent to the design, and no test can catch it. This was argued from the RTL, not proved. In run
-record eco2-record the sign-off command's proof log for it is empty, under a processor limit of 20 s.
+therefore equivalent to the design, and no test can catch it. This was argued from the RTL, not proved. The
+sign-off command counts it as a survivor, not as proved equivalent, when its own proof gives no answer within its
+limit of 20 processor seconds. Its proof log was then empty, in run records eco2-record (``jwg_eco2``) and
+clean-61b6552 (``jwg``); in the latter the main testbench caught 26 of 30 at ``jwg`` (86.7%, bar 85%), where
+release 1.3's run of the same level caught 27 of 30 with one mutant proved equivalent.
 
 Functional ECO 1
 ================

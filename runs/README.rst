@@ -475,6 +475,17 @@ standard-cell area in um2 without macros.
      - 0 (DRC and LVS clean)
      - 1,306,744
      - jwg4-eco2-clean.rst
+   * - clean-61b6552
+     - 61b6552
+     - the clone of jwg4-eco2-clean, ``jwg`` and ``jwg_eco2`` under the release bars: SIGNOFF PASS with the record
+       check (30 and 31 checks) and every project check; ``jwg_eco1`` built as their base
+     - +0.621 (jwg), +0.618 (jwg_eco2)
+     - 0
+     - +0.100 (jwg), +0.089 (jwg_eco2)
+     - not read; 0 router violations
+     - 0 (DRC and LVS clean)
+     - 1,062,406 (jwg_eco2)
+     - clean-61b6552.rst
 
 Releases
 --------
